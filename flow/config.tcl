@@ -19,7 +19,7 @@ set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 set repair_corners {slow fast}
 
 # run
-set thread_count 8
+set thread_count [expr {[info exists ::env(RTR_THREADS)] ? $::env(RTR_THREADS) : 8}]
 set_thread_count $thread_count
 
 # layers and tracks
@@ -56,6 +56,9 @@ set setup_repair_margin 0.3
 set route_capacitance_scale 1.3
 set route_slew_margin 20
 set route_hold_margin 0.1
+set eco_hold_margin 0.05
+set eco_setup_margin 0.1
+set top_clock_offset 0.0
 set timing_derate 0.05
 set placed_wns_fraction 0.05
 
@@ -117,6 +120,24 @@ proc set_wire_parasitics {{capacitance_scale 1.0}} {
   foreach {line layer resistance capacitance} [regexp -all -inline -line \
       {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
     set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $capacitance_scale}]
+  }
+}
+
+# parasitics from the kit's nominal rules in PREFIX.spef, and one copy a corner in PREFIX_CORNER.spef;
+# the slow corner takes 12% more capacitance and the fast one 12% less, the spread of the kit's other
+# rule sets
+proc extract_corners {prefix} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $prefix.spef
+  set capacitance_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+  set channel [open $prefix.spef]
+  set nominal [read $channel]
+  close $channel
+  foreach corner $::corners {
+    set channel [open ${prefix}_$corner.spef w]
+    puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $capacitance_scale $corner] PF"] $nominal]
+    close $channel
   }
 }
 
@@ -215,6 +236,78 @@ proc corridor_span {} {
     }
   }
   utl::error FLW 4 "no $::corridor_layer obstruction marks the corridor"
+}
+
+# In the partition's corridor Metal4 is closed and no cell stands in its middle, so Metal2 is the only
+# vertical layer for the switch-side pins and serves no pin access there. Metal2 takes a smaller
+# adjustment inside the corridor, and region adjustments restore the usual one outside it, since a
+# region's adjustment can only take capacity away.
+proc cover_corridor {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set corridor_adjustment {Metal2 0.2}
+  lassign [corridor_span] corridor_x0 corridor_x1
+  set die [$block getDieArea]
+  set die_width [expr {[$die xMax] / double($dbu)}]
+  set die_height [expr {[$die yMax] / double($dbu)}]
+  foreach {layer adjustment} $corridor_adjustment {
+    set usual [dict get $::routing_layer_adjustment $layer]
+    set outside [expr {1.0 - (1.0 - $usual) / (1.0 - $adjustment)}]
+    set_global_routing_layer_adjustment $layer $adjustment
+    set_global_routing_region_adjustment [list 0 0 $corridor_x0 $die_height] -layer $layer -adjustment $outside
+    set_global_routing_region_adjustment [list $corridor_x1 0 $die_width $die_height] -layer $layer -adjustment $outside
+  }
+
+  # no via reaches Metal5 inside the corridor without a Metal4 landing, yet the global router changes
+  # layers there, and the detailed router then shorts into the Metal4 obstruction; an obstruction on
+  # Metal5 over the corridor, one routing cell wider on each side because the router's cells at its
+  # edges keep their capacity, holds the global routes to Metal2 and Metal3 there, and it is removed
+  # before the database is written; Metal3 takes a smaller adjustment to carry the nets that crossed
+  # on Metal5
+  set_global_routing_layer_adjustment Metal3 0.3
+  set routing_cell 7.2
+  set corridor_cover [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
+    [expr {round(($corridor_x0 - $routing_cell) * $dbu)}] 0 \
+    [expr {round(($corridor_x1 + $routing_cell) * $dbu)}] [$die yMax]]
+  return $corridor_cover
+}
+
+# the Metal4 obstruction of the corridor must hold no wire, via landing or pin
+proc corridor_metal4 {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  lassign [corridor_span] x0 x1
+  set lo [expr {round($x0 * $dbu)}]
+  set hi [expr {round($x1 * $dbu)}]
+  set found 0
+  set shapes [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        if {[lsearch $layers $::corridor_layer] >= 0 && [$shape xMin] < $hi && [$shape xMax] > $lo} {
+          incr found
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # clock latency of every register but the SRAMs, the latest over the loaded corners

@@ -14,7 +14,7 @@ if {$level eq "rtr_port"} {
   }
   read_kit $repair_corners [list $port_views/rtr_port.lef] $port_liberty
 }
-read_db $out/7_route.odb
+read_db $out/7_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_files
 set_propagated_clock [all_clocks]
@@ -48,21 +48,7 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $fill_cells $out/final.v
 
-# parasitics from the kit's nominal rules; the slow corner takes 12% more capacitance and the fast one
-# 12% less, the spread of the kit's other rule sets
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out/final.spef
-set capacitance_scale [dict create slow 1.12 typ 1.0 fast 0.88]
-set channel [open $out/final.spef]
-set nominal [read $channel]
-close $channel
-foreach corner $corners {
-  set channel [open $out/final_$corner.spef w]
-  puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $capacitance_scale $corner] PF"] $nominal]
-  close $channel
-}
-unset nominal
+extract_corners $out/final
 foreach corner $repair_corners {
   read_spef -corner $corner $out/final_$corner.spef
 }

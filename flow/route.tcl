@@ -22,42 +22,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# the Metal4 obstruction of the corridor must hold no wire, via landing or pin
-proc corridor_metal4 {} {
-  lassign [corridor_span] x0 x1
-  set lo [expr {round($x0 * $::dbu)}]
-  set hi [expr {round($x1 * $::dbu)}]
-  set found 0
-  set shapes [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        } else {
-          set layers [list [[$shape getTechLayer] getName]]
-        }
-        if {[lsearch $layers $::corridor_layer] >= 0 && [$shape xMin] < $hi && [$shape xMax] > $lo} {
-          incr found
-        }
-      }
-    }
-  }
-  return $found
-}
-
 proc slack_figures {} {
   estimate_parasitics -global_routing
   return [list [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
@@ -91,34 +55,7 @@ if {$step eq "global"} {
   connect_supplies
   puts "input diodes: $diodes"
 
-  # in the corridor Metal4 is closed and no cell stands in its middle, so Metal2 is the only vertical
-  # layer for the switch-side pins and serves no pin access there; Metal2 takes a smaller adjustment
-  # inside the corridor, and region adjustments restore the usual one outside it, since a region's
-  # adjustment can only take capacity away
-  set corridor_adjustment {Metal2 0.2}
-  lassign [corridor_span] corridor_x0 corridor_x1
-  set die [$block getDieArea]
-  set die_width [expr {[$die xMax] / double($dbu)}]
-  set die_height [expr {[$die yMax] / double($dbu)}]
-  foreach {layer adjustment} $corridor_adjustment {
-    set usual [dict get $routing_layer_adjustment $layer]
-    set outside [expr {1.0 - (1.0 - $usual) / (1.0 - $adjustment)}]
-    set_global_routing_layer_adjustment $layer $adjustment
-    set_global_routing_region_adjustment [list 0 0 $corridor_x0 $die_height] -layer $layer -adjustment $outside
-    set_global_routing_region_adjustment [list $corridor_x1 0 $die_width $die_height] -layer $layer -adjustment $outside
-  }
-
-  # no via reaches Metal5 inside the corridor without a Metal4 landing, yet the global router changes
-  # layers there, and the detailed router then shorts into the Metal4 obstruction; an obstruction on
-  # Metal5 over the corridor, one routing cell wider on each side because the router's cells at its
-  # edges keep their capacity, holds the global routes to Metal2 and Metal3 there, and it is removed
-  # before the database is written; Metal3 takes a smaller adjustment to carry the nets that crossed
-  # on Metal5
-  set_global_routing_layer_adjustment Metal3 0.3
-  set routing_cell 7.2
-  set corridor_cover [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
-    [expr {round(($corridor_x0 - $routing_cell) * $dbu)}] 0 \
-    [expr {round(($corridor_x1 + $routing_cell) * $dbu)}] [$die yMax]]
+  set corridor_cover [cover_corridor]
 
   # global route, judged by its overflow before anything else runs on it
   proc route_globally {report} {

@@ -1,0 +1,174 @@
+source [file dirname [info script]]/config.tcl
+
+set out $::env(RTR_OUT)
+set sdc_files $::env(RTR_SDC)
+set level $::env(RTR_LEVEL)
+set diode_cell sg13g2_antennanp
+
+if {$level eq "rtr_port"} {
+  read_kit $repair_corners
+} else {
+  set port_views $::env(RTR_PORT)
+  set port_liberty [dict create]
+  foreach corner $repair_corners {
+    dict set port_liberty $corner $port_views/rtr_port_$corner.lib
+  }
+  read_kit $repair_corners [list $port_views/rtr_port.lef] $port_liberty
+}
+read_db $out/7_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set_propagated_clock [all_clocks]
+set_wire_parasitics $route_capacitance_scale
+set_routing_resources
+if {$level eq "rtr_top"} {
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.3
+}
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set test_ports [get_ports {scan_en test_mode}]
+
+proc count_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [utl::redirectStringEnd]
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+proc figures {} {
+  return [list [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow] [count_violators]]
+}
+
+# extracted parasitics over the placement's estimates, which the repairs use for the nets that they
+# change; estimates from global routes would replace the extraction on every net
+extract_corners $out/eco
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  read_spef -corner $corner $out/eco_$corner.spef
+}
+lassign [figures] wns tns hold_wns hold_wns_slow violators
+set before [list $wns $tns $hold_wns $hold_wns_slow $violators]
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $out/eco_setup_paths_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $out/eco_drv_before.txt
+puts [format "extracted: WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns at fast, %.3f ns at slow, %d slew or capacitance violators" \
+  $wns $tns $hold_wns $hold_wns_slow $violators]
+
+# repair on the extracted parasitics
+set old_status [dict create]
+foreach inst [$block getInsts] {
+  dict set old_status [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+unset_case_analysis $test_ports
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+set_case_analysis 0 $test_ports
+unset_case_analysis [get_ports test_mode]
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100 -max_passes 4
+set_case_analysis 0 [get_ports test_mode]
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 $test_ports
+
+# only new and resized cells move: the rest are locked while the placement is legalized
+set changed 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_status $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $old_status $name] master location status
+  if {[[$inst getMaster] getName] ne $master} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_status $name]} {
+    $inst setPlacementStatus [lindex [dict get $old_status $name] 2]
+  }
+}
+check_placement
+connect_supplies
+
+# global route of the repaired netlist, judged by its overflow
+if {$level eq "rtr_port"} {
+  set corridor_cover [cover_corridor]
+}
+utl::teeStringBegin
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/eco_congestion.rpt -verbose
+set messages [utl::teeStringEnd]
+if {![regexp -line {^\s*Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
+  utl::error FLW 81 "no overflow figure from global_route"
+}
+if {$level eq "rtr_port"} {
+  odb::dbObstruction_destroy $corridor_cover
+}
+if {$overflow > 0} {
+  utl::error FLW 82 "the eco's global route leaves $overflow overflows; see $out/eco_congestion.rpt"
+}
+puts "eco: $added cells added, $changed resized"
+
+# The router neither reads back every wire of its own (DRT-1010 on wires that end in an extended point,
+# about 5% of the nets) nor keeps the untouched wires as they are, so every wire is routed again from
+# the global routes.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: $cleared nets to route again"
+
+set route_args [list -output_drc $out/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 20
+  check_placement
+  connect_supplies
+  detailed_route {*}$route_args
+  incr rounds
+}
+set antennas [check_antennas -report_file $out/eco_antennas.txt]
+set violations 0
+if {[file exists $out/eco_drc.rpt]} {
+  set channel [open $out/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+check_supply_pins
+write_db $out/7_eco.odb
+set corridor 0
+if {$level eq "rtr_port"} {
+  set corridor [corridor_metal4]
+}
+
+set figures [open $out/eco_figures.txt w]
+foreach key {setup_wns_ns setup_tns_ns hold_wns_fast_ns hold_wns_slow_ns drv_violators} value $before {
+  puts $figures "before_$key $value"
+}
+puts $figures "cells_added $added"
+puts $figures "cells_resized $changed"
+puts $figures "overflow $overflow"
+puts $figures "nets_routed_again $cleared"
+puts $figures "drc_violations $violations"
+puts $figures "antenna_nets $antennas"
+puts $figures "antenna_rounds $rounds"
+puts $figures "corridor_metal4_shapes $corridor"
+close $figures
+puts "eco route: $violations violations, $antennas antenna nets after $rounds repair rounds"
+if {$corridor > 0} {
+  utl::error FLW 87 "$corridor routed shapes on $corridor_layer inside the corridor"
+}
+if {$violations > 0 || $antennas > 0} {
+  utl::warn FLW 86 "the eco route leaves $violations violations and $antennas antenna nets"
+}
