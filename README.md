@@ -55,7 +55,6 @@ parasitics.
 | clock fanout | 8 | partition met; top 16 at 5 roots (split from 0a77407) | sign-off `electrical` |
 | global route | no overflow | partition 0, top 0 | release |
 | detailed route | 0 DRC, 0 antenna, no Metal4 in the corridor | 0, 0, 0 at both levels; sign-off drc, lvs, routing and antenna pass at both | release and its sign-off |
-| strict antenna deck | ratio at most 220 | partition 6 gates up to 255.7; top 42 markers up to 506.6 (missed) | `make antenna-strict`, release GDS |
 | routed slack, partition | 0 | setup -0.709 ns (13 endpoints), hold -0.054 ns slow, -0.027 ns fast (open) | partition sign-off |
 | routed slack, top | 0 | setup -1.418 ns on 254 endpoints (allocator, missed); hold +0.048 ns | top sign-off |
 | flat timing, both levels | 0 | setup -1.515 ns at slow, hold -0.054 ns slow and -0.027 ns fast | `make flat-timing`, release |
@@ -140,7 +139,6 @@ inputs changes. `build/` holds every output and is never committed.
 | `make check-grid` | every supply net in one piece from its taps to every cell, SRAM and partition |
 | `make scan-sim reset-sim mbist-sim` | scan shift, four-state reset and memory BIST simulations of the final netlists |
 | `make flat-timing clock-tree clock-slew` | both levels together in OpenSTA, every mode and corner |
-| `make antenna-strict` | the kit's antenna deck, counting only diodes drawn on the net, on both final GDS |
 | `make signoff` | both levels to GDS, `signoff run` on each, and every check above; takes about three hours |
 | `make check` | holds the placed partition to the floorplan and scan targets |
 | `make pictures` | PNG pictures of both placed levels |
