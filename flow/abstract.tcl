@@ -102,7 +102,48 @@ emit "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 emit "MACRO rtr_port\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN rtr_port 0 0 ;"
 emit "  SIZE [format %.3f $width] BY [format %.3f $height] ;\n  SYMMETRY X Y ;"
 
-# signal pins, and the depth of each edge strip that they occupy
+# antenna figures of the cells' pins, read from their LEF
+proc area_of {areas key kind} {
+  if {[dict exists $areas $key $kind]} {
+    return [dict get $areas $key $kind]
+  }
+  return 0.0
+}
+
+proc pin_antenna_areas {files} {
+  set areas [dict create]
+  foreach file $files {
+    set channel [open $file]
+    set master ""
+    set pin ""
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind area]} {
+        dict set areas $master/$pin $kind [expr {[area_of $areas $master/$pin $kind] + $area}]
+      }
+    }
+    close $channel
+  }
+  return $areas
+}
+set antenna_areas [pin_antenna_areas [list $cell_lef $sram_lef]]
+
+# gate and diffusion area on a pin's net inside the partition, so that the top's antenna check sees the
+# gates behind each input and the diodes and drivers on each net
+proc net_antenna_areas {net} {
+  set gate 0.0
+  set diff 0.0
+  foreach iterm [$net getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    set gate [expr {$gate + [area_of $::antenna_areas $key GATE]}]
+    set diff [expr {$diff + [area_of $::antenna_areas $key DIFF]}]
+  }
+  return [list $gate $diff]
+}
+
+# signal pins with their antenna figures, and the depth of each edge strip that they occupy
 array set edge_spans {}
 set strip_depth 0.0
 foreach bterm [$block getBTerms] {
@@ -116,7 +157,17 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] eq "clk"} {
     set use CLOCK
   }
-  emit "  PIN [$bterm getName]\n    DIRECTION $direction ;\n    USE $use ;\n    PORT"
+  emit "  PIN [$bterm getName]\n    DIRECTION $direction ;\n    USE $use ;"
+  if {$net ne "NULL"} {
+    lassign [net_antenna_areas $net] gate diff
+    if {$diff > 0.0} {
+      emit "    ANTENNADIFFAREA [format %.4f $diff] ;"
+    }
+    if {$gate > 0.0} {
+      emit "    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA [format %.4f $gate] ;"
+    }
+  }
+  emit "    PORT"
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
