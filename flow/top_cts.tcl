@@ -105,13 +105,27 @@ foreach iterm $port_pins {
   $iterm connect $branch_net
 }
 
-# the registers hang on their own root at the center, which a delay chain moves later so that they
-# meet the partitions' registers
+# The registers hang on their own root at the center, which a delay chain moves later so that they
+# meet the partitions' registers. The clock gates get a root of their own: as sinks of the registers'
+# tree, the registers behind them came 0.76 ns after the rest, since the builder does not balance
+# through a gate.
 set register_net [add_buffer clock_registers sg13g2_buf_16 $trunk_net $center_x $band_middle]
+set gate_net [add_buffer clock_gates sg13g2_buf_16 $trunk_net $center_x $band_middle]
+set gated_registers [dict create]
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match clock_trunk_* [$inst getName]]} {
     $iterm disconnect
-    $iterm connect $register_net
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      $iterm connect $gate_net
+      foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+          dict set gated_registers [[$sink getInst] getName] 1
+        }
+      }
+    } else {
+      $iterm connect $register_net
+    }
   }
 }
 detailed_placement
@@ -119,7 +133,7 @@ detailed_placement
 # tree: Liberty's fanout limit of 8 binds every level; the builder gets the registers' nets alone, so
 # that it leaves the trunk as drawn, and without insertion delays, which would set the clock gates on
 # a tree of their own and balance it with delay buffers
-set tree_nets [list clock_registers [[[$block findBTerm pclk] getNet] getName]]
+set tree_nets [list clock_registers clock_gates [[[$block findBTerm pclk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -137,47 +151,56 @@ puts "clock nets split to a fanout of 8: $split_buffers buffers"
 detailed_placement
 estimate_parasitics -placement
 
-# delay chain ahead of the registers' root, so that their mean arrival meets the partitions' pins plus
-# the partitions' own insertion delay: delay cells while the gap exceeds half of one, then buffers,
-# each kept only if it brings the registers nearer
-proc top_latencies {} {
+# delay chains ahead of the registers' root and the gates' root, so that the mean arrival of each
+# group meets the partitions' pins plus the partitions' own insertion delay: delay cells while the gap
+# exceeds half of one, then buffers, each kept only if it brings the group nearer
+proc top_latencies {{group all}} {
   set latencies {}
   foreach pin [get_pins -quiet [all_registers -clock_pins -clock clk]] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "rtr_port"} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "rtr_port"} {
+      continue
+    }
+    set gated [dict exists $::gated_registers [[sta::sta_to_db_inst $cell] getName]]
+    if {$group eq "all" || ($group eq "gated") == $gated} {
       lappend latencies [get_property $pin arrival_max_rise]
     }
   }
   return $latencies
 }
 set port_arrivals [lmap iterm $port_pins {pin_arrival [$iterm getInst] clk}]
-set target [expr {[mean $port_arrivals] + $port_latency}]
-set error [expr {[mean [top_latencies]] - $target}]
-puts [format "tree built: registers' mean %.3f ns, partition pins %s ns, partition insertion %.3f ns" \
-  [mean [top_latencies]] [join [lmap value $port_arrivals {format %.3f $value}]] $port_latency]
+set target [expr {[mean $port_arrivals] + $port_latency + $top_clock_offset}]
+puts [format "tree built: registers' mean %.3f ns, behind the gates %.3f ns, partition pins %s ns, partition insertion %.3f ns" \
+  [mean [top_latencies ungated]] [mean [top_latencies gated]] [join [lmap value $port_arrivals {format %.3f $value}]] $port_latency]
 
-set root [$block findInst clock_registers_buffer]
 set chain 0
-foreach {master step} {sg13g2_dlygate4sd3_1 0.55 sg13g2_buf_4 0.1} {
-  while {$error < -$step / 2.0} {
-    set input_net [[$root findITerm A] getNet]
-    lassign [$root getLocation] x y
-    [$root findITerm A] disconnect
-    set chain_net [add_buffer clock_delay_$chain $master $input_net [um $x] [um $y]]
-    [$root findITerm A] connect $chain_net
-    estimate_parasitics -placement
-    set next_error [expr {[mean [top_latencies]] - $target}]
-    if {abs($next_error) > abs($error)} {
+foreach root_name {clock_registers_buffer clock_gates_buffer} group {ungated gated} {
+  set root [$block findInst $root_name]
+  set error [expr {[mean [top_latencies $group]] - $target}]
+  foreach {master step} {sg13g2_dlygate4sd3_1 0.55 sg13g2_buf_4 0.1} {
+    while {$error < -$step / 2.0} {
+      set input_net [[$root findITerm A] getNet]
+      lassign [$root getLocation] x y
       [$root findITerm A] disconnect
-      [$root findITerm A] connect $input_net
-      odb::dbInst_destroy [$block findInst clock_delay_${chain}_buffer]
-      odb::dbNet_destroy $chain_net
+      set chain_net [add_buffer clock_delay_$chain $master $input_net [um $x] [um $y]]
+      [$root findITerm A] connect $chain_net
       estimate_parasitics -placement
-      break
+      set next_error [expr {[mean [top_latencies $group]] - $target}]
+      if {abs($next_error) > abs($error)} {
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $input_net
+        odb::dbInst_destroy [$block findInst clock_delay_${chain}_buffer]
+        odb::dbNet_destroy $chain_net
+        estimate_parasitics -placement
+        break
+      }
+      set error $next_error
+      incr chain
     }
-    set error $next_error
-    incr chain
   }
+  puts [format "delay chain of %s: registers %.3f ns from the target" $root_name $error]
 }
+set error [expr {[mean [top_latencies]] - $target}]
 puts [format "delay chain: %d cells, registers %.3f ns from the partitions' mean" $chain $error]
 detailed_placement
 check_placement
@@ -208,7 +231,9 @@ puts "link nets held from repair: $link_nets"
 # setup at the slow corner, then hold at both corners with the test ports free, so that the scan
 # shift paths are repaired too
 set hold_margin 0.05
+unset_case_analysis [get_ports test_mode]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 4
+set_case_analysis 0 [get_ports test_mode]
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin
