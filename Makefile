@@ -250,6 +250,22 @@ bench-activity:
 	done
 	python3 scripts/saif_window.py $(BENCH)/workload_start.saif $(BENCH)/workload_end.saif $(ACTIVITY)
 
+# the power virus's activity on the final netlists of both levels, built and run apart from the synthesized
+# netlists' activity in $(VIRUS); virus-report adds power by level and group over the same window
+VIRUS := $(BUILD)/virus
+VIRUS_PORT_NETLIST ?= $(PORT)/final.v
+VIRUS_TOP_NETLIST ?= $(TOP)/final.v
+VIRUS_ACTIVITY := $(VIRUS)/workload.saif
+VIRUS_JOBS ?= 4
+
+.PHONY: virus-activity virus-report
+virus-activity: finish-port finish-top
+	$(call stage,$(VIRUS)/activity.stamp,$(VIRUS_PORT_NETLIST) $(VIRUS_TOP_NETLIST) $(BENCH_FILES) design.json flow/power_dump.sv \
+	    flow/power_dump.vlt scripts/saif_window.py,$(WINDOW_AFTER_UP) $(WINDOW_CYCLES),\
+	  $(MAKE) --no-print-directory bench-activity BENCH=$(VIRUS) BENCH_JOBS=$(VIRUS_JOBS) ACTIVITY=$(VIRUS_ACTIVITY) \
+	    PORT_NETLIST=$(VIRUS_PORT_NETLIST) TOP_NETLIST=$(VIRUS_TOP_NETLIST))
+	@grep "^power window:" $(VIRUS)/workload_start.log $(VIRUS)/workload_end.log
+
 # power with the workload's activity, from the synthesized netlists unless PORT_NETLIST and TOP_NETLIST
 # name others
 .PHONY: power ir
