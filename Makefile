@@ -124,6 +124,52 @@ views-port: gds-port
 	  done)
 	@ls $(PORT_ROUTED)
 
+# hand-off views of both levels in $(HANDOFF): GDS (the top's with the partitions merged), LEF, Liberty and
+# SPEF at each corner, netlist, and SDC for each mode with the common file that each mode file sources
+HANDOFF := $(BUILD)/views
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift mbist
+
+.PHONY: views
+views: views-port views-top
+	rm -rf $(HANDOFF)
+	for level in rtr_port rtr_top; do \
+	  folder=$(HANDOFF)/$$level; \
+	  mkdir -p $$folder && \
+	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds && \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v $$folder/ && \
+	  cp constraints/$${level}_common.sdc $$folder/ || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/views/$${level}_$$corner.spef $$folder/ || exit 1; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    cp constraints/$${level}_$$mode.sdc $$folder/ || exit 1; \
+	  done; \
+	done
+	missing=0; \
+	for level in rtr_port rtr_top; do \
+	  for name in $$level.gds $$level.lef $$level.v $${level}_common.sdc \
+	      $(foreach corner,$(HANDOFF_CORNERS),$${level}_$(corner).lib $${level}_$(corner).spef) \
+	      $(foreach mode,$(HANDOFF_MODES),$${level}_$(mode).sdc); do \
+	    test -s $(HANDOFF)/$$level/$$name || { echo "views: $$level/$$name missing or empty"; missing=$$((missing + 1)); }; \
+	  done; \
+	done; \
+	test $$missing -eq 0
+	grep -q "^MACRO rtr_port" $(HANDOFF)/rtr_port/rtr_port.lef
+	grep -q "^MACRO rtr_top" $(HANDOFF)/rtr_top/rtr_top.lef
+	for level in rtr_port rtr_top; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    grep -q "library *( *$${level}_$$corner *)" $(HANDOFF)/$$level/$${level}_$$corner.lib && \
+	    grep -q "^\*DESIGN \"$$level\"" $(HANDOFF)/$$level/$${level}_$$corner.spef || \
+	      { echo "views: $$level at $$corner: wrong library or SPEF design name"; exit 1; }; \
+	  done; \
+	  grep -q "^module $$level" $(HANDOFF)/$$level/$$level.v || { echo "views: no module $$level in its netlist"; exit 1; }; \
+	done
+	klayout -b -r scripts/gds_check.py -rd gds=$(HANDOFF)/rtr_port/rtr_port.gds -rd top=rtr_port
+	klayout -b -r scripts/gds_check.py -rd gds=$(HANDOFF)/rtr_top/rtr_top.gds -rd top=rtr_top -rd block=rtr_port -rd copies=4
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@ls -l $(HANDOFF)/rtr_port $(HANDOFF)/rtr_top
+
 # top
 .PHONY: synth-top floorplan-top pdn-top place-top
 synth-top:
@@ -379,7 +425,8 @@ flat-views:
 # gate-level simulations in Icarus on the final netlists, or on others given: scan shift through every
 # chain of the partition alone and of the top with the partitions (each netlist's scan_chains.txt beside
 # it), control outputs known after reset, and the memory BIST through APB. SCAN_ARGS, RESET_ARGS and
-# MBIST_ARGS add a fault that the check must catch (--cut 2, --break-reset rtr_port/bist_done, --break-sram 5)
+# MBIST_ARGS add a fault that the check must catch (--cut 2, --break-reset rtr_port/bist_done, --break-sram 5,
+# --break-busy)
 GATE := $(BUILD)/gate
 GATE_TOP_NETLIST ?= $(TOP)/final.v
 GATE_PORT_NETLIST ?= $(PORT)/final.v
@@ -400,10 +447,13 @@ reset-sim:
 	$(NETLIST_SIM) reset --top rtr_top --out $(GATE)/reset_top $(RESET_ARGS) $(GATE_PORT_NETLIST) $(GATE_TOP_NETLIST) \
 	  | tee $(GATE)/reset_top.txt
 
+# the second bench starts the BIST on an enabled and on a busy port, which must be refused
 mbist-sim:
 	mkdir -p $(GATE)
 	$(NETLIST_SIM) mbist --top rtr_top --out $(GATE)/mbist $(MBIST_ARGS) $(GATE_PORT_NETLIST) $(GATE_TOP_NETLIST) \
 	  | tee $(GATE)/mbist.txt
+	$(NETLIST_SIM) mbist --top rtr_top --out $(GATE)/mbist_refusal --bench tests/cases/mbist_refusal_tb.v $(MBIST_ARGS) \
+	  $(GATE_PORT_NETLIST) $(GATE_TOP_NETLIST) | tee $(GATE)/mbist_refusal.txt
 
 # the kit's antenna deck with a diode counted only where it is drawn on the net itself, since the
 # stock deck passes a gate whose driver only a higher metal joins; ratios up to 220 against the limit
