@@ -312,6 +312,21 @@ virus-activity: finish-port finish-top
 	    PORT_NETLIST=$(VIRUS_PORT_NETLIST) TOP_NETLIST=$(VIRUS_TOP_NETLIST))
 	@grep "^power window:" $(VIRUS)/workload_start.log $(VIRUS)/workload_end.log
 
+# the partition's run runs first, since the top adds the four partitions' figures to its own; each level
+# reads its netlist with the typical corner's extracted parasitics
+virus-report: virus-activity views-port
+	mkdir -p $(VIRUS)/rtr_port $(VIRUS)/rtr_top
+	cp $(PORT_ROUTED)/rtr_port.lef $(PORT_ROUTED)/rtr_port_typ.lib $(VIRUS)/rtr_port/
+	RTR_LEVEL=rtr_port RTR_OUT=$(VIRUS)/rtr_port RTR_NETLIST=$(VIRUS_PORT_NETLIST) RTR_SPEF=$(PORT)/final_typ.spef \
+	  RTR_SDC="$(PORT_SDC)" RTR_ACTIVITY=$(VIRUS_ACTIVITY) RTR_SCOPE=$(ACTIVITY_SCOPE) \
+	  $(OPENROAD) flow/power.tcl > $(VIRUS)/rtr_port/power.log 2>&1
+	RTR_LEVEL=rtr_top RTR_OUT=$(VIRUS)/rtr_top RTR_PORT=$(VIRUS)/rtr_port RTR_NETLIST=$(VIRUS_TOP_NETLIST) \
+	  RTR_SPEF=$(TOP)/final_typ.spef RTR_SDC="$(TOP_SDC)" RTR_ACTIVITY=$(VIRUS_ACTIVITY) RTR_SCOPE=$(ACTIVITY_SCOPE) \
+	  $(OPENROAD) flow/power.tcl > $(VIRUS)/rtr_top/power.log 2>&1
+	python3 scripts/power_virus.py --saif $(VIRUS_ACTIVITY) --scope $(ACTIVITY_SCOPE) --period-ns 7.41 \
+	  --logs $(VIRUS)/workload_start.log $(VIRUS)/workload_end.log $(VIRUS)/workload.log \
+	  --port $(VIRUS)/rtr_port --top $(VIRUS)/rtr_top | tee $(VIRUS)/report.txt
+
 # power with the workload's activity, from the synthesized netlists unless PORT_NETLIST and TOP_NETLIST
 # name others
 .PHONY: power ir

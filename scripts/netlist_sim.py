@@ -819,11 +819,21 @@ def main_mbist(args):
         print(f"mbist: tying bit {args.break_sram} of A_BIST_DIN of {name} to 0")
         netlists = break_netlist(out, netlists, modules, name, "A_BIST_DIN", args.break_sram, "0")
 
+    if args.break_busy:
+        register = driving_register(levels, "rtr_port", "bist_busy")
+        if register is None:
+            sys.exit("mbist: no register drives rtr_port/bist_busy")
+        print(f"mbist: tying D of {register}, the register behind rtr_port/bist_busy, to 0")
+        netlists = break_netlist(out, netlists, modules, register, "D", 0, "0")
+
     (out / "netlist_dut.vh").write_text(declarations(modules[args.top]) + "\n")
-    bench = (REPO / "tb" / "netlist" / "rtr_mbist_tb.v").read_text()
+    bench_file = REPO / args.bench
+    if not bench_file.exists():
+        sys.exit(f"mbist: bench {bench_file} not found")
+    bench = bench_file.read_text()
     models = prepare_models(out / "models", args.clock_to_q)
     log, compile_seconds, run_seconds = simulate(out, "mbist", bench, netlists, models)
-    print(f"mbist: {args.top}, compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s")
+    print(f"mbist: {args.top}, {args.bench}, compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s")
     print("mbist: netlists " + " ".join(str(path) for path in netlists))
     for line in log.splitlines():
         if line.startswith("mbist"):
@@ -855,6 +865,8 @@ def main():
     mbist.add_argument("--top", required=True)
     mbist.add_argument("--out", required=True)
     mbist.add_argument("--break-sram", type=int, help="tie this bit of one memory's BIST write data to 0")
+    mbist.add_argument("--break-busy", action="store_true", help="hold the partition's bist_busy register at 0")
+    mbist.add_argument("--bench", default="tb/netlist/rtr_mbist_tb.v", help="bench, from the repository's top")
     mbist.add_argument("netlist", nargs="+")
     args = parser.parse_args()
     return {"scan": main_scan, "reset": main_reset, "mbist": main_mbist}[args.command](args)
