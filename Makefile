@@ -319,10 +319,10 @@ virus-report: virus-activity views-port
 	cp $(PORT_ROUTED)/rtr_port.lef $(PORT_ROUTED)/rtr_port_typ.lib $(VIRUS)/rtr_port/
 	RTR_LEVEL=rtr_port RTR_OUT=$(VIRUS)/rtr_port RTR_NETLIST=$(VIRUS_PORT_NETLIST) RTR_SPEF=$(PORT)/final_typ.spef \
 	  RTR_SDC="$(PORT_SDC)" RTR_ACTIVITY=$(VIRUS_ACTIVITY) RTR_SCOPE=$(ACTIVITY_SCOPE) \
-	  $(OPENROAD) flow/power.tcl > $(VIRUS)/rtr_port/power.log 2>&1
+	  $(OPENROAD) -threads $(VIRUS_JOBS) flow/power.tcl > $(VIRUS)/rtr_port/power.log 2>&1
 	RTR_LEVEL=rtr_top RTR_OUT=$(VIRUS)/rtr_top RTR_PORT=$(VIRUS)/rtr_port RTR_NETLIST=$(VIRUS_TOP_NETLIST) \
 	  RTR_SPEF=$(TOP)/final_typ.spef RTR_SDC="$(TOP_SDC)" RTR_ACTIVITY=$(VIRUS_ACTIVITY) RTR_SCOPE=$(ACTIVITY_SCOPE) \
-	  $(OPENROAD) flow/power.tcl > $(VIRUS)/rtr_top/power.log 2>&1
+	  $(OPENROAD) -threads $(VIRUS_JOBS) flow/power.tcl > $(VIRUS)/rtr_top/power.log 2>&1
 	python3 scripts/power_virus.py --saif $(VIRUS_ACTIVITY) --scope $(ACTIVITY_SCOPE) --period-ns 7.41 \
 	  --logs $(VIRUS)/workload_start.log $(VIRUS)/workload_end.log $(VIRUS)/workload.log \
 	  --port $(VIRUS)/rtr_port --top $(VIRUS)/rtr_top | tee $(VIRUS)/report.txt

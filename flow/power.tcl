@@ -21,6 +21,9 @@ if {$level eq "rtr_port"} {
 read_verilog $netlist
 link_design $level
 read_constraints $sdc_files
+if {[info exists ::env(RTR_SPEF)]} {
+  read_spef $::env(RTR_SPEF)
+}
 set block [ord::get_db_block]
 set period_ps [expr {1000.0 * [get_property [get_clocks clk] period]}]
 
@@ -43,6 +46,24 @@ proc net_activity {toggles cycles names} {
     utl::error FLW 61 "none of [lrange $names 0 2] is in the activity file"
   }
   return [list [expr {$high / $found}] [expr {$rate / $found}] $found]
+}
+
+# nets that a cell output or an input port drives, clocks left out, which annotate may cover
+proc driven_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driven [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    incr count $driven
+  }
+  return $count
 }
 
 proc pin_nets {inst pattern} {
@@ -104,9 +125,11 @@ if {$level eq "rtr_port"} {
     lassign [read_toggles $activity_file $scope/$copy] duration toggles
     set cycles [expr {$duration / $period_ps}]
     set annotated [annotate $duration $toggles $period_ps]
+    report_activity_annotation > $out/annotation_$copy.rpt
     report_power -corner $corner > $out/power_$copy.rpt
     lassign [power_figures $corner $out/power_$copy.json] internal switching leakage power
     puts $report [format "%s_power_mw %.2f" $copy $power]
+    puts $report [format "%s_nets_annotated %d" $copy $annotated]
     puts [format "%s: %.2f mW (internal %.2f, switching %.2f, leakage %.3f), %d nets annotated of %d in the workload" \
       $copy $power $internal $switching $leakage $annotated [dict size $toggles]]
     foreach line [activity_lines $copy $toggles $cycles] {
@@ -122,6 +145,7 @@ if {$level eq "rtr_port"} {
   lassign [read_toggles $activity_file $scope] duration toggles
   set cycles [expr {$duration / $period_ps}]
   set annotated [annotate $duration $toggles $period_ps]
+  report_activity_annotation > $out/annotation_top.rpt
   report_power -corner $corner > $out/power_top.rpt
   lassign [power_figures $corner $out/power_top.json] internal switching leakage power
   foreach line [activity_lines top $toggles $cycles] {
@@ -136,11 +160,13 @@ if {$level eq "rtr_port"} {
   }
   close $channel
   puts $report [format "top_cells_power_mw %.2f" $power]
+  puts $report [format "top_nets_annotated %d" $annotated]
   puts $report [format "partitions_power_mw %.2f" $ports]
   puts $report [format "total_power_mw %.2f" [expr {$power + $ports}]]
   puts [format "top cells: %.2f mW, %d nets annotated; partitions %.2f mW; total %.2f mW" \
     $power $annotated $ports [expr {$power + $ports}]]
 }
+puts $report [format "nets_driven %d" [driven_nets]]
 puts $report [format "window_cycles %.0f" $cycles]
 close $report
 close $activity_report
