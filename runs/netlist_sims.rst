@@ -159,3 +159,105 @@ scan shift simulation)::
      GATE_TOP_NETLIST=build/h_scan/rtr_top/synth.v
    make BUILD=build/h_scan reset-sim mbist-sim GATE_PORT_NETLIST=build/h_scan/port_final/final.v \
      GATE_TOP_NETLIST=build/h_scan/place_fixed/rtr_top/4_place.v
+
+Memory BIST on the final netlists
+---------------------------------
+
+``make mbist-sim`` was run on the final netlists of both levels: the
+partition's ``final.v`` of the release run at a922ff1 and the top's
+``final.v`` placed and routed at 0a77407 on that partition, with the kit's
+cell models and the kit's SRAM models (``RM_IHPSG13_2P_256x32_c2_bm_bist``
+over its ideal behavioral core), scripts as of 955e4be. The target now
+runs two benches. The first is ``tb/netlist/rtr_mbist_tb.v`` as described
+above. The second, ``tests/cases/mbist_refusal_tb.v``, checks the refusals
+that the interface manual gives for ``BIST_START`` (Registers, and Where
+requests meet). It starts the BIST on an enabled port and expects
+``apb_pslverr`` with ``BIST_STATUS`` left at 0. It then disables the port and
+starts its BIST, and 20 ``pclk`` cycles later expects busy (0x100), a
+refused second start of the same port, and a refused start of the busy port
+together with the idle ``u_port1``, after which only port 0 may be busy. It
+polls until done, requires 0x00000001, starts once more and requires the
+same. It counts the cycles in which ``u_port0.bist_busy`` is high.
+
+.. list-table:: BIST on the final netlists
+   :header-rows: 1
+
+   * - run
+     - result
+     - status at the end
+     - BIST length
+     - simulation (s)
+   * - all four ports, ``rtr_mbist_tb.v``
+     - pass
+     - 0x0000000F
+     - about 1,587 ``clk`` cycles from the write to the last poll
+     - 67
+   * - refusals, ``mbist_refusal_tb.v``
+     - pass
+     - 0x00000001 after each of two runs
+     - 1,555 ``clk`` cycles of ``bist_busy`` each
+     - 116
+   * - ``--break-sram 5``, all four ports
+     - fail, exit 2
+     - 0x000000FF
+     - about 1,587
+     - 65
+   * - ``--break-sram 5``, refusals
+     - fail, exit 1
+     - 0x00000011
+     - 1,555
+     - 81
+   * - ``--break-busy``, all four ports
+     - pass
+     - 0x0000000F
+     - about 1,587
+     - 62
+   * - ``--break-busy``, refusals
+     - fail, exit 2
+     - 0x00000003
+     - not seen
+     - 120
+
+The refusal bench's log on the final netlists::
+
+   mbist: write 00000001 to 004, pslverr 0
+   mbist: write 00000001 to 014, pslverr 1
+   mbist: write 00000000 to 004, pslverr 0
+   mbist: write 00000001 to 014, pslverr 0
+   mbist: write 00000001 to 014, pslverr 1
+   mbist: write 00000003 to 014, pslverr 1
+   mbist: u_port0 busy for 1555 clk cycles
+   mbist: BIST_STATUS 00000001 about 1587 clk cycles after the start
+
+The 1,587 cycles of the first bench are the time to the poll that saw every
+done bit, so they carry up to one APB read (about 14 ``clk`` cycles) of
+polling. The 1,555 cycles are exact. ``--break-sram 5`` is the failing case
+described above, and it fails both benches. ``--break-busy`` (new) ties the
+D input of the partition's ``bist_busy`` register to 0 in a copy of the
+netlist, so the top never sees a port busy. The first bench still passes,
+because it only reads the done bits at the end, while the refusal bench
+fails::
+
+   mbist: tying D of bist_busy$_DFFE_PN0P_, the register behind rtr_port/bist_busy, to 0
+   mbist: read 018 gave 00000000, error 0, expected 00000100 under mask 00000fff
+   mbist: write 00000001 to 014 completed with error 0, expected 1
+   mbist: write 00000003 to 014 completed with error 0, expected 1
+   mbist: second run gave 00000003 after 0 runs, expected 00000001 after 2
+   MBIST FAIL
+
+So during the BIST the port's ``STATUS`` idle bit stays 1, and the busy
+flag alone refuses a second start. A start on a disabled port that still
+holds packets (idle bit 0) needs link traffic, which these benches do not
+drive; the RTL bench's ``regs`` run covers it. With the top's final netlist
+now present, the memory BIST passes on the final netlists of both levels,
+which the earlier paragraph under Not checked was still waiting for.
+
+Commands, in a build holding the two final netlists::
+
+   make mbist-sim
+   make mbist-sim GATE=build/gate_busy MBIST_ARGS=--break-busy
+   make mbist-sim GATE=build/gate_sram MBIST_ARGS="--break-sram 5"
+   python3 scripts/netlist_sim.py mbist --top rtr_top --out build/gate_sram/mbist_refusal \
+     --bench tests/cases/mbist_refusal_tb.v --break-sram 5 build/rtr_port/final.v build/rtr_top/final.v
+
+The last command is needed because make stops at the first bench's failure.
