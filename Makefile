@@ -125,7 +125,9 @@ views-port: gds-port
 	@ls $(PORT_ROUTED)
 
 # hand-off views of both levels in $(HANDOFF): GDS (the top's with the partitions merged), LEF, Liberty and
-# SPEF at each corner, netlist, and SDC for each mode with the common file that each mode file sources
+# SPEF at each corner, netlist, and SDC for each mode with the common file that each mode file sources;
+# the mode files also source the sign-off command's clock-arrival helper, so the SDC that the views
+# session wrote in mode func, with its reference pins resolved, goes along as *_func_written.sdc
 HANDOFF := $(BUILD)/views
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
@@ -138,6 +140,7 @@ views: views-port views-top
 	  mkdir -p $$folder && \
 	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds && \
 	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v $$folder/ && \
+	  cp $(BUILD)/$$level/views/$$level.sdc $$folder/$${level}_func_written.sdc && \
 	  cp constraints/$${level}_common.sdc $$folder/ || exit 1; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/views/$${level}_$$corner.spef $$folder/ || exit 1; \
@@ -148,7 +151,7 @@ views: views-port views-top
 	done
 	missing=0; \
 	for level in rtr_port rtr_top; do \
-	  for name in $$level.gds $$level.lef $$level.v $${level}_common.sdc \
+	  for name in $$level.gds $$level.lef $$level.v $${level}_common.sdc $${level}_func_written.sdc \
 	      $(foreach corner,$(HANDOFF_CORNERS),$${level}_$(corner).lib $${level}_$(corner).spef) \
 	      $(foreach mode,$(HANDOFF_MODES),$${level}_$(mode).sdc); do \
 	    test -s $(HANDOFF)/$$level/$$name || { echo "views: $$level/$$name missing or empty"; missing=$$((missing + 1)); }; \
