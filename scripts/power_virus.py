@@ -160,6 +160,19 @@ def main():
     print(f"sram: 16 SRAMs, writes a cycle {min(writes):.3f} to {max(writes):.3f}, "
           f"reads a cycle {min(reads):.3f} to {max(reads):.3f}")
 
+    # data buses at the pins of both levels
+    buses = defaultdict(list)
+    for path in (Path(args.port) / "activity.txt", Path(args.top) / "activity.txt"):
+        for line in path.read_text().splitlines():
+            found = re.match(r"(\S+) port (\S+) bits (\d+) high ([\d.]+) toggles ([\d.]+)", line)
+            if found:
+                level = "rtr_top" if found.group(1) == "top" else "rtr_port"
+                buses[(level, found.group(2))].append(float(found.group(5)))
+    if not buses:
+        fail("no data bus in the activity reports")
+    for (level, bus), rates in sorted(buses.items()):
+        print(f"data: {level} {bus} toggles a bit a cycle {min(rates):.3f} to {max(rates):.3f}")
+
     # replays and packets, from the partitions' event pulses (one cycle high each)
     for copy in COPIES:
         counts = {}
