@@ -144,7 +144,9 @@ def main_pins(args):
     for (group, direction, texts), members in groups.items():
         texts = dict(zip(MODES, texts))
         indices = sorted(int(index) for pin in members for index in re.findall(r"\[(\d+)\]$", pin["name"]))
-        if not group.endswith("*") and indices:
+        if len(members) == 1:
+            group = members[0]["name"]
+        elif not group.endswith("*") and indices:
             bits = f"{indices[0]}" if len(indices) == 1 else f"{indices[-1]}:{indices[0]}"
             group = f"{group}[{bits}]"
         edges = sorted({edge_of(pin["box"], die) for pin in members}, key=edge_order.get)
@@ -215,11 +217,11 @@ def main_chains(args):
     port = read_chains(args.port_chains)
     top = read_chains(args.top_chains)
     rows = []
-    for copy in range(4):
-        for index, chain in enumerate(port):
-            rows.append((copy * len(port) + index, f"``u_port{copy}`` chain {index}", len(chain), chain[0], chain[-1]))
+    for index, chain in enumerate(port):
+        bits = ", ".join(str(copy * len(port) + index) for copy in range(4))
+        rows.append((bits, f"partition chain {index}, ``u_port0`` to ``u_port3``", len(chain), chain[0], chain[-1]))
     for index, chain in enumerate(top):
-        rows.append((4 * len(port) + index, f"top chain {index}", len(chain), chain[0], chain[-1]))
+        rows.append((str(4 * len(port) + index), f"top chain {index}", len(chain), chain[0], chain[-1]))
     print(f".. scan chains from {args.port_chains} and {args.top_chains}")
     print()
     print(".. list-table:: Scan chains")
@@ -229,7 +231,8 @@ def main_chains(args):
     for bit, name, length, first, last in rows:
         print(f"   * - {bit}\n     - {name}\n     - {length}\n     - ``{first}``\n     - ``{last}``")
     print()
-    print(f".. {sum(row[2] for row in rows)} registers in {len(rows)} chains, longest {max(row[2] for row in rows)}")
+    total = 4 * sum(len(chain) for chain in port) + sum(len(chain) for chain in top)
+    print(f".. {total} registers in {4 * len(port) + len(top)} chains, longest {max(row[2] for row in rows)}")
     return 0
 
 
