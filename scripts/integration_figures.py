@@ -13,9 +13,12 @@ MODES = ["func", "mbist", "shift"]
 
 def read_def(path):
     text = Path(path).read_text()
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-    die = [int(value) / units for value in
-           re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M).groups()]
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    area = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M)
+    if not units or not area:
+        sys.exit(f"integration_figures: no units or die area in {path}")
+    units = int(units.group(1))
+    die = [int(value) / units for value in area.groups()]
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     if not section:
         sys.exit(f"integration_figures: no PINS section in {path}")
