@@ -240,14 +240,69 @@ eight is a head. Forced replays are present but rare: the neighbor models
 damage one copy a link 200 cycles into the traffic and one 1,500 cycles into
 the bench's window, so the power window holds one go-back-N replay a link.
 
-The bench belongs to its own owner, so it was not changed here. Two changes
-to ``run_workload`` would make it the virus as stated: pump 16-flit packets
-only (``pump_to(..., 16, 16, -1, 8)``), which makes 15 of 16 flit boundaries
-toggle every data bit, and damage a copy on every link every 200 cycles or so
-through the window (``lk[k].rx_fault_count`` raised on a timer, or
-``rx_fault_pct``), so that replays run throughout it. The throughput figure
-counts replayed flits, so it should stay above 0.99. Both change the window's
-figures and need a new run of this record.
+The bench belongs to its own owner, so it was not changed here. To weigh a
+change, a copy of the bench in the build folder took the minimum packet
+length and the interval of the forced faults (every link at once) as
+plusargs, and ran ``workload`` on the RTL with Verilator. The first row
+repeats the bench as it stands.
+
+.. list-table:: Trial of the workload on the RTL (bench copy, not committed)
+   :header-rows: 1
+
+   * - packet lengths
+     - a fault a link every
+     - ``port_flits_per_cycle``
+     - flits taken a cycle on the links
+     - result
+   * - 1 to 16
+     - 1,500 cycles (as now)
+     - 0.9997
+     - 1.0000
+     - pass
+   * - 16
+     - 1,500 cycles
+     - 0.9997
+     - 0.9817 to 1.0000
+     - pass
+   * - 16
+     - 1,000 cycles
+     - 0.9993
+     - 0.9287 to 0.9707
+     - pass
+   * - 16
+     - 500 cycles
+     - 0.9983
+     - 0.8897
+     - pass
+   * - 1 to 16
+     - 500 cycles
+     - 0.9983
+     - 0.8893 to 0.9123
+     - pass
+   * - 16
+     - 300 cycles
+     - 0.9970
+     - 0.7603
+     - pass
+   * - 16
+     - 200 cycles
+     - 0.9950
+     - 0.5490 to 0.5757
+     - pass
+
+A replay resends the damaged packet and all that follow it over the round
+trip, and the output has no spare cycles for it, so the input buffers fill
+and the neighbors run out of credits (1,280 idle cycles a neighbor at 200
+cycles). More replays therefore cost input rate: at one replay a link every
+1,500 cycles the inputs stay at full rate, at every 1,000 cycles they lose 3
+to 7%. The rate of forced replays in the present workload is about the
+largest that keeps every input at full rate, and it is kept. The change
+proposed to the bench's owner is to pump 16-flit packets only
+(``pump_to(..., 16, 16, -1, 8)`` for all five inputs), which leaves one head
+in 16 flits instead of one in about eight and should raise the data toggles
+towards 0.97 a bit a cycle. The toggle figure of such a run was not measured,
+because the trial ran on the RTL without SAIF. The change moves the window's
+figures and needs a new run of this record.
 
 Not checked
 -----------
