@@ -295,14 +295,48 @@ trip, and the output has no spare cycles for it, so the input buffers fill
 and the neighbors run out of credits (1,280 idle cycles a neighbor at 200
 cycles). More replays therefore cost input rate: at one replay a link every
 1,500 cycles the inputs stay at full rate, at every 1,000 cycles they lose 3
-to 7%. The rate of forced replays in the present workload is about the
-largest that keeps every input at full rate, and it is kept. The change
-proposed to the bench's owner is to pump 16-flit packets only
-(``pump_to(..., 16, 16, -1, 8)`` for all five inputs), which leaves one head
-in 16 flits instead of one in about eight and should raise the data toggles
-towards 0.97 a bit a cycle. The toggle figure of such a run was not measured,
-because the trial ran on the RTL without SAIF. The change moves the window's
-figures and needs a new run of this record.
+to 7%. The rate of forced replays in the present workload is about the largest
+that keeps every input at full rate.
+
+The second row was then run on the final netlists as this record's run was,
+with the bench copy built by hand into the build folder (Verilator build,
+cut runs, ``saif_window.py``, ``flow/power.tcl`` and ``power_virus.py`` as
+make runs them). Longer packets toggle the data more but draw less power,
+because heads, route computation, descriptors and the header checks work
+about half as often:
+
+.. list-table:: 16-flit packets against the present workload (final netlists)
+   :header-rows: 1
+
+   * - workload
+     - data toggles a bit a cycle
+     - SRAM writes and reads a cycle
+     - packets a link
+     - registers, both levels (mW)
+     - logic, both levels (mW)
+     - total (mW)
+   * - packets of 1 to 16 flits (as now)
+     - 0.859 to 0.864
+     - 0.976 to 1.000
+     - 332 to 344
+     - 96.60
+     - 51.81
+     - 397.20
+   * - packets of 16 flits
+     - 0.896 to 0.914
+     - 0.966 to 1.000
+     - 172 to 175
+     - 94.60
+     - 49.92
+     - 391.70
+
+The present workload is therefore kept as the power virus, since it draws
+the most power of the mixes tried, and no change to the bench is proposed.
+It meets the specification's wording on rates, SRAM use and forced replays,
+and falls short of data toggling on every flit, which the head flits cannot
+give, because their destination fields stay the same for every packet of an
+input that streams to one output. The specification
+may state the toggle figure that the virus reaches (0.86 a bit a cycle).
 
 Not checked
 -----------
