@@ -16,7 +16,7 @@ The SAIF file is 13 MB, so it is not committed, and make rebuilds it::
 In a build that already holds both levels' final databases and views, make
 was told not to redo them (``-o finish-port -o finish-top -o views-port``).
 The Verilator build took 19 minutes at four jobs and the three runs of the
-bench about two minutes. The two power runs took 72 s.
+bench a few seconds each. The two power runs took 72 s.
 
 Window
 ------
