@@ -131,6 +131,55 @@ views-port: gds-port
 	  done)
 	@ls $(PORT_ROUTED)
 
+# hand-off views of both levels in $(HANDOFF): GDS (the top's with the partitions merged), LEF, Liberty and
+# SPEF at each corner, netlist, and SDC for each mode with the common file that each mode file sources;
+# the mode files also source the sign-off command's clock-arrival helper, so the SDC that the views
+# session wrote in mode func, with its reference pins resolved, goes along as *_func_written.sdc
+HANDOFF := $(BUILD)/views
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift mbist
+
+.PHONY: views
+views: views-port views-top
+	rm -rf $(HANDOFF)
+	for level in rtr_port rtr_top; do \
+	  folder=$(HANDOFF)/$$level; \
+	  mkdir -p $$folder && \
+	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds && \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v $$folder/ && \
+	  cp $(BUILD)/$$level/views/$$level.sdc $$folder/$${level}_func_written.sdc && \
+	  cp constraints/$${level}_common.sdc $$folder/ || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/views/$${level}_$$corner.spef $$folder/ || exit 1; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    cp constraints/$${level}_$$mode.sdc $$folder/ || exit 1; \
+	  done; \
+	done
+	missing=0; \
+	for level in rtr_port rtr_top; do \
+	  for name in $$level.gds $$level.lef $$level.v $${level}_common.sdc $${level}_func_written.sdc \
+	      $(foreach corner,$(HANDOFF_CORNERS),$${level}_$(corner).lib $${level}_$(corner).spef) \
+	      $(foreach mode,$(HANDOFF_MODES),$${level}_$(mode).sdc); do \
+	    test -s $(HANDOFF)/$$level/$$name || { echo "views: $$level/$$name missing or empty"; missing=$$((missing + 1)); }; \
+	  done; \
+	done; \
+	test $$missing -eq 0
+	grep -q "^MACRO rtr_port" $(HANDOFF)/rtr_port/rtr_port.lef
+	grep -q "^MACRO rtr_top" $(HANDOFF)/rtr_top/rtr_top.lef
+	for level in rtr_port rtr_top; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    grep -q "library *( *$${level}_$$corner *)" $(HANDOFF)/$$level/$${level}_$$corner.lib && \
+	    grep -q "^\*DESIGN \"$$level\"" $(HANDOFF)/$$level/$${level}_$$corner.spef || \
+	      { echo "views: $$level at $$corner: wrong library or SPEF design name"; exit 1; }; \
+	  done; \
+	  grep -q "^module $$level" $(HANDOFF)/$$level/$$level.v || { echo "views: no module $$level in its netlist"; exit 1; }; \
+	done
+	klayout -b -r scripts/gds_check.py -rd gds=$(HANDOFF)/rtr_port/rtr_port.gds -rd top=rtr_port
+	klayout -b -r scripts/gds_check.py -rd gds=$(HANDOFF)/rtr_top/rtr_top.gds -rd top=rtr_top -rd block=rtr_port -rd copies=4
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@ls -l $(HANDOFF)/rtr_port $(HANDOFF)/rtr_top
+
 # top
 .PHONY: synth-top floorplan-top pdn-top place-top
 synth-top:
@@ -263,6 +312,37 @@ bench-activity:
 	done
 	python3 scripts/saif_window.py $(BENCH)/workload_start.saif $(BENCH)/workload_end.saif $(ACTIVITY)
 
+# the power virus's activity on the final netlists of both levels, built and run apart from the synthesized
+# netlists' activity in $(VIRUS); virus-report adds power by level and group over the same window
+VIRUS := $(BUILD)/virus
+VIRUS_PORT_NETLIST ?= $(PORT)/final.v
+VIRUS_TOP_NETLIST ?= $(TOP)/final.v
+VIRUS_ACTIVITY := $(VIRUS)/workload.saif
+VIRUS_JOBS ?= 4
+
+.PHONY: virus-activity virus-report
+virus-activity: finish-port finish-top
+	$(call stage,$(VIRUS)/activity.stamp,$(VIRUS_PORT_NETLIST) $(VIRUS_TOP_NETLIST) $(BENCH_FILES) design.json flow/power_dump.sv \
+	    flow/power_dump.vlt scripts/saif_window.py,$(WINDOW_AFTER_UP) $(WINDOW_CYCLES),\
+	  $(MAKE) --no-print-directory bench-activity BENCH=$(VIRUS) BENCH_JOBS=$(VIRUS_JOBS) ACTIVITY=$(VIRUS_ACTIVITY) \
+	    PORT_NETLIST=$(VIRUS_PORT_NETLIST) TOP_NETLIST=$(VIRUS_TOP_NETLIST))
+	@grep "^power window:" $(VIRUS)/workload_start.log $(VIRUS)/workload_end.log
+
+# the partition's run runs first, since the top adds the four partitions' figures to its own; each level
+# reads its netlist with the typical corner's extracted parasitics
+virus-report: virus-activity views-port
+	mkdir -p $(VIRUS)/rtr_port $(VIRUS)/rtr_top
+	cp $(PORT_ROUTED)/rtr_port.lef $(PORT_ROUTED)/rtr_port_typ.lib $(VIRUS)/rtr_port/
+	RTR_LEVEL=rtr_port RTR_OUT=$(VIRUS)/rtr_port RTR_NETLIST=$(VIRUS_PORT_NETLIST) RTR_SPEF=$(PORT)/final_typ.spef \
+	  RTR_SDC="$(PORT_SDC)" RTR_ACTIVITY=$(VIRUS_ACTIVITY) RTR_SCOPE=$(ACTIVITY_SCOPE) \
+	  $(OPENROAD) -threads $(VIRUS_JOBS) flow/power.tcl > $(VIRUS)/rtr_port/power.log 2>&1
+	RTR_LEVEL=rtr_top RTR_OUT=$(VIRUS)/rtr_top RTR_PORT=$(VIRUS)/rtr_port RTR_NETLIST=$(VIRUS_TOP_NETLIST) \
+	  RTR_SPEF=$(TOP)/final_typ.spef RTR_SDC="$(TOP_SDC)" RTR_ACTIVITY=$(VIRUS_ACTIVITY) RTR_SCOPE=$(ACTIVITY_SCOPE) \
+	  $(OPENROAD) -threads $(VIRUS_JOBS) flow/power.tcl > $(VIRUS)/rtr_top/power.log 2>&1
+	python3 scripts/power_virus.py --saif $(VIRUS_ACTIVITY) --scope $(ACTIVITY_SCOPE) --period-ns 7.41 \
+	  --logs $(VIRUS)/workload_start.log $(VIRUS)/workload_end.log $(VIRUS)/workload.log \
+	  --port $(VIRUS)/rtr_port --top $(VIRUS)/rtr_top | tee $(VIRUS)/report.txt
+
 # power with the workload's activity, from the synthesized netlists unless PORT_NETLIST and TOP_NETLIST
 # name others
 .PHONY: power ir
@@ -376,7 +456,8 @@ flat-views:
 # gate-level simulations in Icarus on the final netlists, or on others given: scan shift through every
 # chain of the partition alone and of the top with the partitions (each netlist's scan_chains.txt beside
 # it), control outputs known after reset, and the memory BIST through APB. SCAN_ARGS, RESET_ARGS and
-# MBIST_ARGS add a fault that the check must catch (--cut 2, --break-reset rtr_port/bist_done, --break-sram 5)
+# MBIST_ARGS add a fault that the check must catch (--cut 2, --break-reset rtr_port/bist_done, --break-sram 5,
+# --break-busy)
 GATE := $(BUILD)/gate
 GATE_TOP_NETLIST ?= $(TOP)/final.v
 GATE_PORT_NETLIST ?= $(PORT)/final.v
@@ -397,10 +478,13 @@ reset-sim:
 	$(NETLIST_SIM) reset --top rtr_top --out $(GATE)/reset_top $(RESET_ARGS) $(GATE_PORT_NETLIST) $(GATE_TOP_NETLIST) \
 	  | tee $(GATE)/reset_top.txt
 
+# the second bench starts the BIST on an enabled and on a busy port, which must be refused
 mbist-sim:
 	mkdir -p $(GATE)
 	$(NETLIST_SIM) mbist --top rtr_top --out $(GATE)/mbist $(MBIST_ARGS) $(GATE_PORT_NETLIST) $(GATE_TOP_NETLIST) \
 	  | tee $(GATE)/mbist.txt
+	$(NETLIST_SIM) mbist --top rtr_top --out $(GATE)/mbist_refusal --bench tests/cases/mbist_refusal_tb.v $(MBIST_ARGS) \
+	  $(GATE_PORT_NETLIST) $(GATE_TOP_NETLIST) | tee $(GATE)/mbist_refusal.txt
 
 # sign-off from a clean build: both levels to GDS, the sign-off command on the partition and then on the
 # top (whose levels check reads the partition's run in build/signoff), then the project's own checks on
