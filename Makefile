@@ -513,6 +513,8 @@ signoff: views-port views-top
 	  PORT_NETLIST=$(PORT)/final.v TOP_NETLIST=$(TOP)/final.v; \
 	run $(MAKE) --no-print-directory check-grid GRID_PORT_DB=$(PORT)/final.odb GRID_TOP_DB=$(TOP)/final.odb; \
 	run $(MAKE) --no-print-directory check; \
+	run $(MAKE) --no-print-directory views; \
+	run $(MAKE) --no-print-directory virus-report; \
 	grep -E "^(SIGNOFF|== failed)" $(SIGNOFF_LOG); \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
