@@ -2,8 +2,10 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name pclk -period 40.0 [get_ports pclk]
 
 # scan shift selects the chains, and test mode opens the clock gates and bypasses the reset synchronizers
+# while the tester holds both resets released
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 source [file join [file dirname [info script]] rtr_top_common.sdc]
 

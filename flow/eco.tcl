@@ -64,9 +64,7 @@ foreach inst [$block getInsts] {
 unset_case_analysis $test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $test_ports
-unset_case_analysis [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100 -max_passes 4
-set_case_analysis 0 [get_ports test_mode]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 $test_ports

@@ -419,9 +419,6 @@ estimate_parasitics -placement
 if {$level eq "rtr_port"} {
   repair_timing -setup -setup_margin $setup_repair_margin -sequence "unbuffer,sizeup,swap,buffer" -max_passes 4 -repair_tns 50
 } else {
-  # test mode is released for the top's setup repairs, because it joins the resets to the registers
-  # past their synchronizers, a path of the shift mode that the functional constraints leave untimed
-  unset_case_analysis [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_repair_margin -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100
 
   # setup repair leaves strings of single-load buffers that only add delay; they are removed and the
@@ -448,7 +445,6 @@ if {$level eq "rtr_port"} {
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_repair_margin -sequence "unbuffer,sizeup,swap" -repair_tns 100
-  set_case_analysis 0 [get_ports test_mode]
 }
 detailed_placement
 check_placement

@@ -231,9 +231,7 @@ puts "link nets held from repair: $link_nets"
 # setup at the slow corner, then hold at both corners with the test ports free, so that the scan
 # shift paths are repaired too
 set hold_margin 0.05
-unset_case_analysis [get_ports test_mode]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 4
-set_case_analysis 0 [get_ports test_mode]
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin

@@ -160,9 +160,7 @@ if {$step eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
     estimate_parasitics -global_routing
-    unset_case_analysis [get_ports test_mode]
     repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 4
-    set_case_analysis 0 [get_ports test_mode]
     unset_case_analysis $test_ports
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 $test_ports
