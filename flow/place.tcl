@@ -341,67 +341,12 @@ if {$level eq "rtr_port"} {
   }
   puts "placement: [llength $held] allocator registers held in $allocator_span um at the band's middle"
 
-  # With only its registers held, the allocator's logic still spread over 950 um of the band, and its
-  # routed decision path crossed that width four times. The cells of the registers' fan-in cones, back
-  # to registers and pins, are kept with the registers in a region around them, as wide as their area
-  # needs at a density of 0.5, because at the band's 0.6 the placer's inflation overfilled it.
-  set allocator_density 0.5
-  set cone [dict create]
-  set frontier {}
-  foreach inst $held {
-    lappend frontier [[$inst findITerm D] getNet]
-  }
-  while {[llength $frontier] > 0} {
-    set net [lindex $frontier end]
-    set frontier [lrange $frontier 0 end-1]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {![$iterm isOutputSignal] || [dict exists $cone [$inst getName]] || [$master getType] ne "CORE" ||
-          [string match sg13g2_sdf* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
-        continue
-      }
-      dict set cone [$inst getName] $inst
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend frontier [$input getNet]
-        }
-      }
-    }
-  }
-  set cone_area 0.0
-  foreach inst [concat [dict values $cone] $held] {
-    set master [$inst getMaster]
-    set cone_area [expr {$cone_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-  set band_height_um [expr {([$upper yMin] - [$lower yMax]) / double($dbu)}]
-  set region_width [expr {max($allocator_span, $cone_area / $allocator_density / $band_height_um)}]
-  set region [odb::dbRegion_create $block allocator]
-  odb::dbBox_create $region [expr {$allocator_x - round($region_width * $dbu / 2)}] [$lower yMax] \
-    [expr {$allocator_x + round($region_width * $dbu / 2)}] [$upper yMin]
-  set group [odb::dbGroup_create $region allocator]
-  dict for {name inst} $cone {
-    $group addInst $inst
-  }
-  foreach inst $held {
-    $group addInst $inst
-  }
-  puts [format "placement: allocator region %.0f um wide for %d cells of %.0f um2" $region_width [expr {[dict size $cone] + [llength $held]}] $cone_area]
-
   # the band is placed timing driven and without cell padding, because the routability-driven
   # inflation already spreads it and padding made the band too full for the allocator to stay together
   global_placement -density $place_density -routability_driven -timing_driven
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-
-  # the region has served the global placement; the legalizer's check fails on a group (a vector
-  # range error), so it goes before legalization
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
 }
 
 # repair and legalize; scan_en and test_mode are released from their functional case analysis for
