@@ -486,22 +486,29 @@ mbist-sim:
 	$(NETLIST_SIM) mbist --top rtr_top --out $(GATE)/mbist_refusal --bench tests/cases/mbist_refusal_tb.v $(MBIST_ARGS) \
 	  $(GATE_PORT_NETLIST) $(GATE_TOP_NETLIST) | tee $(GATE)/mbist_refusal.txt
 
-# sign-off from a clean build: both levels to GDS, the sign-off command on the partition and then on the
-# top (whose levels check reads the partition's run in build/signoff), then the project's own checks on
-# the final databases and netlists; every step runs, and the target fails if any of them failed; the
-# sign-off runs record their figures in runs/signoff.csv unless SIGNOFF_RECORD is emptied
-SIGNOFF_JOBS ?= 8
+# sign-off from a clean build: both levels to GDS, the sign-off command on the partition while the top is
+# built, then on the top (whose levels check reads the partition's run in build/signoff), then the
+# project's own checks on the final databases and netlists; every step runs, and the target fails if any
+# of them failed; the sign-off runs record their figures in runs/signoff.csv unless SIGNOFF_RECORD is
+# emptied
+SIGNOFF_JOBS ?= 6
 SIGNOFF_RECORD ?= --record
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
 .PHONY: signoff
-signoff: views-port views-top
+signoff: views-port
 	@test "$(BUILD)" = build || { echo "make signoff runs on build/, which the sign-off configurations name"; exit 1; }
-	@rm -f $(SIGNOFF_LOG)
+	@rm -f $(SIGNOFF_LOG) $(BUILD)/signoff_port.log $(BUILD)/signoff_port.status
 	@failed=0; \
 	run() { echo "== $$*" | tee -a $(SIGNOFF_LOG); if "$$@" 2>&1 | tee -a $(SIGNOFF_LOG); then :; else failed=$$((failed + 1)); echo "== failed: $$*" | tee -a $(SIGNOFF_LOG); fi; }; \
-	run signoff run signoff/rtr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rtr_port; \
+	port_signoff="signoff run signoff/rtr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rtr_port"; \
+	{ $$port_signoff > $(BUILD)/signoff_port.log 2>&1; echo $$? > $(BUILD)/signoff_port.status; } & \
+	run $(MAKE) --no-print-directory views-top; \
+	wait; \
+	echo "== $$port_signoff" | tee -a $(SIGNOFF_LOG); \
+	tee -a $(SIGNOFF_LOG) < $(BUILD)/signoff_port.log; \
+	if [ "$$(cat $(BUILD)/signoff_port.status)" != 0 ]; then failed=$$((failed + 1)); echo "== failed: $$port_signoff" | tee -a $(SIGNOFF_LOG); fi; \
 	run signoff run signoff/rtr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rtr_top; \
 	run $(MAKE) --no-print-directory flat-timing TOP_SIGNOFF=$(SIGNOFF_OUT)/rtr_top PORT_SIGNOFF=$(SIGNOFF_OUT)/rtr_port; \
 	run $(MAKE) --no-print-directory clock-tree TOP_SIGNOFF=$(SIGNOFF_OUT)/rtr_top PORT_SIGNOFF=$(SIGNOFF_OUT)/rtr_port; \
