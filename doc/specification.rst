@@ -23,10 +23,32 @@ Each link has ``NUM_VC`` virtual channels in two dateline classes. VC ``v``
 belongs to class ``v / (NUM_VC/2)``. A packet travels in class 0 from
 injection and after its turn into Y. It moves to class 1 on the wrap link of
 a ring (from x = size_x - 1 in +X to x = 0, from x = 0 in -X to x = size_x -
-1, and alike in Y), and keeps class 1 until it turns or leaves. A packet
+1, and alike in Y), and keeps class 1 only while it goes straight on, out of
+the link opposite the one it came in on. Any other output starts it in class
+0 again, unless that output is itself the wrap link. A packet
 whose destination lies outside the ring sizes (x > size_x - 1 or y > size_y
 - 1) is counted as a routing error and ejected at the local port of the
 node that sees it, with ``ej_kill`` on its tail.
+
+The classes keep the torus free of deadlock. Each direction of a ring is a
+cycle of channels of its own, and the class says whether the packet has
+crossed that cycle's dateline. Routing is minimal, so a packet crosses the
+dateline of a direction at most once, the channels of each class within one
+direction form a chain without a cycle, and a packet only ever moves from X
+channels to Y channels. A packet that turns back out of the link it came in
+on therefore takes class 0 as at a turn into Y. It enters the other
+direction of the ring, whose dateline it has not crossed, and were it to
+keep class 1 there it could hold a class-1 channel short of that dateline
+while it waits for the class-1 channel across it, which closes the class-1
+cycle of that direction.
+
+A packet turns back only when the nodes of a ring disagree on their
+coordinates or ring sizes, as while software rewrites the ``NODE`` and
+``RING`` registers. On a torus whose nodes agree, each hop of a ring leaves
+a packet closer to its destination in the same direction, because a tie at
+half the ring goes plus and a minus hop starts from less than half the ring,
+so the routing function never turns a packet back. Deadlock freedom is only
+claimed for a torus whose nodes agree.
 
 Within a class the output VC is chosen round-robin among the VCs of that
 class that have room for the packet when its head is granted.

@@ -1,8 +1,5 @@
 module rtr_route (
-  // the ring of the input link is enough for the class rule
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [1:0] cfg_port_id,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [3:0] cfg_node_x,
   input  wire [3:0] cfg_node_y,
   input  wire [3:0] cfg_size_x,
@@ -33,9 +30,11 @@ module rtr_route (
   wire wrap_x = go_plus_x ? (cfg_node_x == cfg_size_x) : (cfg_node_x == 4'd0);
   wire wrap_y = go_plus_y ? (cfg_node_y == cfg_size_y) : (cfg_node_y == 4'd0);
 
-  // links 0 and 1 are the x ring, 2 and 3 the y ring
-  wire from_x_ring = ~cfg_port_id[1];
-  wire from_y_ring = cfg_port_id[1];
+  // links 0 and 1 are the x ring, 2 and 3 the y ring. A packet keeps its class only straight on, out
+  // of the link opposite its input; one that turns back enters the other direction's ring, whose
+  // dateline it has not crossed
+  wire straight_x = ~cfg_port_id[1] & (go_plus_x == cfg_port_id[0]);
+  wire straight_y = cfg_port_id[1] & (go_plus_y == cfg_port_id[0]);
 
   always @* begin
     route_error = (dest_x > cfg_size_x) | (dest_y > cfg_size_y);
@@ -44,10 +43,10 @@ module rtr_route (
       out_class = 1'b0;
     end else if (dest_x != cfg_node_x) begin
       out_port = go_plus_x ? 3'd0 : 3'd1;
-      out_class = wrap_x | (from_x_ring & in_class);
+      out_class = wrap_x | (straight_x & in_class);
     end else if (dest_y != cfg_node_y) begin
       out_port = go_plus_y ? 3'd2 : 3'd3;
-      out_class = wrap_y | (from_y_ring & in_class);
+      out_class = wrap_y | (straight_y & in_class);
     end else begin
       out_port = 3'd4;
       out_class = 1'b0;

@@ -86,10 +86,5 @@ to_ns = 30814.485
 # inputs that the partition does not read at NUM_VC = 2
 [[allow]]
 what = "unread_input"
-names = ["cfg_port_id[0]"]
-reason = "routing needs only the dimension of the port's ring (bit 1); the direction bit is kept so that the top wires the full port number to each copy"
-
-[[allow]]
-what = "unread_input"
 names = ["sw_gnt_vc[1]", "sw_gnt_vc[2]"]
 reason = "the grant's VC field is three bits wide for NUM_VC up to 8, and with NUM_VC = 2 only bit 0 selects a VC"

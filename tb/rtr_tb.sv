@@ -2488,14 +2488,12 @@ module rtr_tb;
     // Routing reads the destination alone, so a packet can turn back out of the link it came in on, as
     // after a change of the node's place in the torus. At node 0,0 a 16-flit packet on each lane turns
     // back against one-flit streams from the other link of its ring and from the local port, so that it
-    // must claim the room of its own link's output for itself. Class 1 turns back only where the output
-    // crosses the wrap link, on links 1 and 3, because the reference model gives a packet that turns
-    // back without crossing it class 0 and the RTL keeps its class.
+    // must claim the room of its own link's output for itself. Links 1 and 3 cross the wrap link there,
+    // so their packets leave in class 1. A class-1 packet that turns back on link 0 or 2 does not, and
+    // must leave in class 0.
     configure(0, 0, 3, 3);
     for (int k = 0; k < 4; k++)
       for (int v = 0; v < NUM_VC; v++) begin
-        if (vc_class(v) == 1 && k % 2 == 0)
-          continue;
         id = new_packet(k, v, (k < 2) ? ((k == 0) ? 1 : 3) : 0, (k < 2) ? 0 : ((k == 2) ? 1 : 3), 16, vc_class(v));
         if (pkts[id].exp_port != k)
           fail($sformatf("starve: packet %0d from link %0d is routed to port %0d", id, k, pkts[id].exp_port));

@@ -67,6 +67,29 @@ def test_dateline_class():
     assert ref.route(inner, 1, 2, MINUS_Y, 1) == ref.Route(PLUS_Y, 1)
 
 
+def test_turning_back_takes_class_0_unless_it_wraps():
+    inner = ref.Config(node_x=1, node_y=1, size_x=3, size_y=3)
+    assert ref.route(inner, 2, 1, PLUS_X, 1) == ref.Route(PLUS_X, 0)
+    assert ref.route(inner, 0, 1, MINUS_X, 1) == ref.Route(MINUS_X, 0)
+    assert ref.route(inner, 1, 2, PLUS_Y, 1) == ref.Route(PLUS_Y, 0)
+    corner = ref.Config(node_x=0, node_y=0, size_x=3, size_y=3)
+    assert ref.route(corner, 3, 0, MINUS_X, 1) == ref.Route(MINUS_X, 1)  # the turn is onto the wrap link
+    assert ref.route(corner, 1, 0, PLUS_X, 1) == ref.Route(PLUS_X, 0)
+
+
+def test_agreeing_nodes_never_turn_a_packet_back():
+    for size_x in range(16):
+        cfg = ref.Config(size_x=size_x, size_y=15 - size_x)
+        for sx in range(size_x + 1):
+            for dx in range(size_x + 1):
+                for dy in range(16 - size_x):
+                    hops = ref.path(cfg, sx, 0, dx, dy)
+                    ports = [p for _, _, p, _ in hops[1:]]
+                    for arrived, (x, y, _, _) in zip(ports, hops[1:]):
+                        node = ref.Config(x, y, cfg.size_x, cfg.size_y)
+                        assert ref.route(node, dx, dy, arrived).port != arrived
+
+
 def test_routing_error_goes_local():
     cfg = ref.Config(node_x=0, node_y=0, size_x=2, size_y=1)
     assert ref.route(cfg, 3, 0) == ref.Route(LOCAL, 0, True)
