@@ -262,8 +262,8 @@ power: activity
 	  $(OPENROAD) flow/power.tcl > $(TOP)/logs/power.log 2>&1)
 	@cat $(PORT)/power.txt $(TOP)/power.txt $(PORT)/activity.txt $(TOP)/activity.txt
 
-# static drop on the placed levels, or on PORT_DB and TOP_DB; the session runs a headless GUI only to dump
-# the heat maps that the IR maps are drawn from
+# static drop on the placed levels, or on PORT_DB and TOP_DB: each instance's power in one session, the
+# solver in a second one, which runs a headless GUI only to dump the heat maps that the IR maps are drawn from
 PORT_DB ?= $(PORT)/4_place.odb
 TOP_DB ?= $(TOP)/4_place.odb
 IR_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -gui -no_init
@@ -272,12 +272,16 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ir: power place-port place-top
 	$(call stage,$(PORT)/ir.stamp,$(PORT_DB) $(PORT)/power.txt flow/ir.tcl $(CONFIG) $(PORT_SDC) $(ACTIVITY) scripts/ir_map.py,$(ACTIVITY_SCOPE),\
 	  RTR_LEVEL=rtr_port RTR_OUT=$(PORT) RTR_DB=$(PORT_DB) RTR_SDC="$(PORT_SDC)" RTR_ACTIVITY=$(ACTIVITY) RTR_SCOPE=$(ACTIVITY_SCOPE) \
+	  $(OPENROAD) flow/ir.tcl > $(PORT)/logs/ir_power.log 2>&1 && \
+	  RTR_LEVEL=rtr_port RTR_OUT=$(PORT) RTR_DB=$(PORT_DB) RTR_IR_STEP=solve \
 	  $(TIME) -o $(PORT)/logs/ir.time $(IR_OPENROAD) flow/ir.tcl > $(PORT)/logs/ir.log 2>&1 && \
 	  $(KLAYOUT_PYTHON) scripts/ir_map.py --features $(PORT)/ir_map.txt --limit-mv 7.2 --tile 10 --width 1600 --title "rtr_port static drop" \
 	    --rail VDD $(PORT)/ir_VDD_Metal1.csv $(PORT)/ir_VDD_Metal5.csv --rail VSS $(PORT)/ir_VSS_Metal1.csv $(PORT)/ir_VSS_Metal5.csv \
 	    --out $(PORT)/ir_map.png)
 	$(call stage,$(TOP)/ir.stamp,$(TOP_DB) $(PORT)/power.txt $(TOP)/power.txt flow/ir.tcl $(CONFIG) $(TOP_SDC) $(ACTIVITY) scripts/ir_map.py,$(ACTIVITY_SCOPE),\
 	  RTR_LEVEL=rtr_top RTR_OUT=$(TOP) RTR_DB=$(TOP_DB) RTR_PORT=$(PORT) RTR_SDC="$(TOP_SDC)" RTR_ACTIVITY=$(ACTIVITY) RTR_SCOPE=$(ACTIVITY_SCOPE) \
+	  $(OPENROAD) flow/ir.tcl > $(TOP)/logs/ir_power.log 2>&1 && \
+	  RTR_LEVEL=rtr_top RTR_OUT=$(TOP) RTR_DB=$(TOP_DB) RTR_IR_STEP=solve \
 	  $(TIME) -o $(TOP)/logs/ir.time $(IR_OPENROAD) flow/ir.tcl > $(TOP)/logs/ir.log 2>&1 && \
 	  $(KLAYOUT_PYTHON) scripts/ir_map.py --features $(TOP)/ir_map.txt --limit-mv 12 --tile 20 --title "rtr_top static drop" \
 	    --rail VDD $(TOP)/ir_VDD_Metal1.csv $(TOP)/ir_VDD_TopMetal2.csv --rail VSS $(TOP)/ir_VSS_Metal1.csv $(TOP)/ir_VSS_TopMetal2.csv \

@@ -2,34 +2,10 @@ source [file dirname [info script]]/config.tcl
 
 set out $::env(RTR_OUT)
 set level $::env(RTR_LEVEL)
-set sdc_files $::env(RTR_SDC)
-set activity_file $::env(RTR_ACTIVITY)
-set scope $::env(RTR_SCOPE)
 set database [expr {[info exists ::env(RTR_DB)] ? $::env(RTR_DB) : "$out/4_place.odb"}]
+set step [expr {[info exists ::env(RTR_IR_STEP)] ? $::env(RTR_IR_STEP) : "power"}]
 set corner typ
-
-if {![file exists $activity_file]} {
-  utl::error FLW 70 "no activity file $activity_file"
-}
-
-if {$level eq "rtr_port"} {
-  read_kit [list $corner]
-} else {
-  read_kit [list $corner] [list $::env(RTR_PORT)/rtr_port.lef] \
-    [dict create $corner $::env(RTR_PORT)/rtr_port_$corner.lib]
-}
-read_db $database
-read_constraints $sdc_files
-if {[info exists ::env(RTR_SPEF)]} {
-  read_spef $::env(RTR_SPEF)
-} else {
-  set_wire_parasitics
-  estimate_parasitics -placement
-}
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set period_ps [expr {1000.0 * [get_property [get_clocks clk] period]}]
+set_thread_count 4
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -48,6 +24,104 @@ proc partition_powers {file} {
   return $powers
 }
 
+if {$step eq "power"} {
+
+  # power of every instance at the typical corner, with the workload's activity
+  set sdc_files $::env(RTR_SDC)
+  set activity_file $::env(RTR_ACTIVITY)
+  set scope $::env(RTR_SCOPE)
+  if {![file exists $activity_file]} {
+    utl::error FLW 70 "no activity file $activity_file"
+  }
+  # The partition's routed views give its clock pin the input load of its own tree. The placed
+  # abstract's clock pin carries every register's clock pin, which made each of the four buffers that
+  # drive the partitions' clock pins draw 1.6 mW, 36 times the sign-off's figure.
+  if {$level eq "rtr_port"} {
+    read_kit [list $corner]
+  } else {
+    set port_liberty $::env(RTR_PORT)/views/rtr_port_$corner.lib
+    if {![file exists $port_liberty]} {
+      set port_liberty $::env(RTR_PORT)/rtr_port_$corner.lib
+    }
+    read_kit [list $corner] [list $::env(RTR_PORT)/rtr_port.lef] [dict create $corner $port_liberty]
+  }
+  read_db $database
+  read_constraints $sdc_files
+  if {[info exists ::env(RTR_SPEF)]} {
+    read_spef $::env(RTR_SPEF)
+  } else {
+    set_wire_parasitics
+    estimate_parasitics -placement
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set period_ps [expr {1000.0 * [get_property [get_clocks clk] period]}]
+
+  set partitions [dict create]
+  if {$level eq "rtr_port"} {
+    set powers [partition_powers $out/power.txt]
+    set hottest [lindex [lsort -stride 2 -index 1 -real -decreasing $powers] 0]
+    lassign [read_toggles $activity_file $scope/$hottest] duration toggles
+    annotate $duration $toggles $period_ps
+  } else {
+    lassign [read_toggles $activity_file $scope] duration toggles
+    annotate $duration $toggles $period_ps
+    set partitions [partition_powers $::env(RTR_PORT)/power.txt]
+  }
+  report_power -corner $corner > $out/ir_power.rpt
+  lassign [power_figures $corner $out/ir_power.json] internal switching leakage cell_power
+
+  set scene [sta::cmd_scene]
+  set channel [open $out/ir_instances.txt w]
+  foreach cell [get_cells *] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $partitions $name]} {
+      set watts [expr {1e-3 * [dict get $partitions $name]}]
+    } else {
+      set watts [lindex [sta::instance_power $cell $scene] 3]
+    }
+    if {$watts > 0.0} {
+      puts $channel [format "%s %.6e" $name $watts]
+    }
+  }
+  close $channel
+  set report [open $out/ir_power.txt w]
+  puts $report [format "power_mw %.3f" [expr {$cell_power + [tcl::mathop::+ 0.0 {*}[dict values $partitions]]}]]
+  close $report
+  exit
+}
+
+# The solver runs in a session of its own, without Liberty, as the sign-off's does. In a session that
+# holds the Liberty, the same powers and resistances gave the placed partition twice the sign-off's drop.
+read_db $database
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+
+# the kit's resistances, since the flow's own set_layer_rc values are written into every database
+set channel [open $tech_lef]
+set layer ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^LAYER (\S+)} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^END } $line]} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.]+)\s*;} $line -> ohms]} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+close $channel
+
+set channel [open $out/ir_instances.txt]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+) (\S+)$} $line -> name watts]} {
+    utl::error FLW 74 "unread line in $out/ir_instances.txt: $line"
+  }
+  set_pdnsim_inst_power -inst $name -power $watts
+}
+close $channel
+
 set features [open $out/ir_map.txt w]
 puts $features [format "die %.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 foreach inst [$block getInsts] {
@@ -58,52 +132,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$level eq "rtr_port"} {
-  set powers [partition_powers $out/power.txt]
-  set hottest [lindex [lsort -stride 2 -index 1 -real -decreasing $powers] 0]
-  lassign [read_toggles $activity_file $scope/$hottest] duration toggles
-  annotate $duration $toggles $period_ps
-} else {
-  lassign [read_toggles $activity_file $scope] duration toggles
-  annotate $duration $toggles $period_ps
-  dict for {copy value} [partition_powers $::env(RTR_PORT)/power.txt] {
-    set_pdnsim_inst_power -inst $copy -power [expr {$value * 1e-3}] -corner $corner
-  }
-
-  # supply enters only at the taps, the top's own supply pins: three a rail on each of the north and
-  # south buses
-  set sources [open $out/ir_sources.toml w]
-  foreach net {VDD VSS} {
-    set channel [open $out/taps_$net.loc w]
-    set voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
-    set north 0
-    set south 0
-    set points {}
-    foreach bpin [[$block findBTerm $net] getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+# The partition is fed over the whole length of its TopMetal1 straps, its supply pins, because the
+# top's TopMetal2 straps cover them and join them with TopVia2 along their overlap. The top is fed only
+# at its taps, its own supply pins: three a rail on each of the north and south buses.
+foreach net {VDD VSS} {
+  set north 0
+  set south 0
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {$level eq "rtr_top"} {
+        puts $features [format "tap %s %.3f %.3f" $net [um $x] [um $y]]
         if {$y > ([$die yMin] + [$die yMax]) / 2.0} {
           incr north
         } else {
           incr south
         }
-        puts $channel [format "%.3f, %.3f, %.3f, %.3f" [um $x] [um $y] [um [$box getDX]] $voltage]
-        puts $features [format "tap %s %.3f %.3f" $net [um $x] [um $y]]
-        lappend points [format {["%s", %.3f, %.3f]} [[$box getTechLayer] getName] [um $x] [um $y]]
+      }
+      if {[[$box getTechLayer] getName] ne $supply_layer($level)} {
+        utl::error FLW 73 "$net has a pin on [[$box getTechLayer] getName], not on $supply_layer($level)"
       }
     }
-    close $channel
-    puts $sources "sources.$net = \[[join $points {, }]\]"
-    if {$north != 3 || $south != 3} {
-      utl::error FLW 72 "$net has $north taps on the north edge and $south on the south, not three on each"
-    }
   }
-  close $sources
+  if {$level eq "rtr_top" && ($north != 3 || $south != 3)} {
+    utl::error FLW 72 "$net has $north taps on the north edge and $south on the south, not three on each"
+  }
 }
-
-report_power -corner $corner > $out/ir_power.rpt
-lassign [power_figures $corner $out/ir_power.json] internal switching leakage cell_power
 
 # the lowest VDD and the highest VSS among the instances' supply pins
 proc worst_pin {file net} {
@@ -128,17 +183,16 @@ set heat_map_layers(rtr_top) {Metal1 TopMetal2}
 set with_gui [expr {[llength [info commands gui::enabled]] > 0 && [gui::enabled]}]
 
 set budget_mv [expr {10.0 * $ir_budget_pct($level) * $supply_voltage}]
+set channel [open $out/ir_power.txt]
+set power_line [gets $channel]
+close $channel
 set report [open $out/ir.txt w]
-puts $report [format "power_mw %.3f" $cell_power]
+puts $report $power_line
 set worst 0.0
 foreach net {VDD VSS} {
-  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}] -corner $corner
-  set arguments [list -net $net -corner $corner -voltage_file $out/ir_$net.csv]
-  if {$level eq "rtr_top"} {
-    lappend arguments -vsrc $out/taps_$net.loc
-  }
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
   utl::teeStringBegin
-  analyze_power_grid {*}$arguments
+  analyze_power_grid -net $net -voltage_file $out/ir_$net.csv
   set messages [utl::teeStringEnd]
   if {![regexp {Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*(\S*)} $messages -> drop unit]} {
     utl::error FLW 71 "no drop reported for $net"
@@ -167,7 +221,6 @@ foreach net {VDD VSS} {
   if {$with_gui} {
     foreach layer $heat_map_layers($level) {
       gui::set_heatmap IRDrop Net $net
-      gui::set_heatmap IRDrop Corner $corner
       gui::set_heatmap IRDrop Layer $layer
       gui::set_heatmap IRDrop rebuild
       gui::dump_heatmap IRDrop $out/ir_${net}_$layer.csv
