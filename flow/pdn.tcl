@@ -19,6 +19,13 @@ set sram_strap_width 4.0
 set sram_strap_pitch 12.0
 set stack_columns 6
 
+# top straps in um over the corridor's column, where the partitions have none, and the band's Metal5
+# pairs along its edges
+set corridor_pairs 2
+set corridor_strap_width 20.0
+set edge_strap_width 3.2
+set edge_strap_inset 5.0
+
 # top buses in um, in each margin: the inner one for VDD, the outer one for VSS
 set bus_width 25.0
 set bus_gap 2.5
@@ -155,6 +162,22 @@ if {$level eq "rtr_port"} {
   }
   set columns [lsort -unique $columns]
 
+  # Pairs over the corridor's column, on TopMetal1 in the band and on TopMetal2 from bus to bus. The
+  # partitions draw no strap there, so the band's cells in that column, the partitions' clock and port
+  # buffers among them, drew their current along Metal5 from the nearest partition straps.
+  lassign [corridor_span_of_master $port_master] corridor_x0 corridor_x1
+  set corridor_x0 [expr {[um $port_x] + $corridor_x0}]
+  set corridor_x1 [expr {[um $port_x] + $corridor_x1}]
+  set pair_width [expr {2 * $corridor_strap_width + $strap_spacing}]
+  set corridor_columns {}
+  for {set i 0} {$i < $corridor_pairs} {incr i} {
+    set center [expr {$corridor_x0 + ($corridor_x1 - $corridor_x0) * (2 * $i + 1) / (2.0 * $corridor_pairs)}]
+    set x0 [expr {round(($center - $pair_width / 2.0) / $track_pitch_x) * $track_pitch_x}]
+    set x1 [expr {$x0 + $corridor_strap_width + $strap_spacing}]
+    lappend corridor_columns [list VSS [dbu $x0] [dbu [expr {$x0 + $corridor_strap_width}]]]
+    lappend corridor_columns [list VDD [dbu $x1] [dbu [expr {$x1 + $corridor_strap_width}]]]
+  }
+
   # band and channels: rails, a Metal4 and Metal5 mesh, and TopMetal1 straps that continue the
   # partitions' straps; the partitions are obstructed meanwhile, so that no strap enters them, the
   # corridors included
@@ -168,7 +191,7 @@ if {$level eq "rtr_port"} {
   }
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-  set by_position [lsort -integer -index 1 $columns]
+  set by_position [lsort -integer -index 1 [concat $columns $corridor_columns]]
   for {set i 0} {$i < [llength $by_position]} {incr i 2} {
     lassign [lindex $by_position $i] first_net x0 x1
     lassign [lindex $by_position [expr {$i + 1}]] second_net x2 x3
@@ -179,6 +202,19 @@ if {$level eq "rtr_port"} {
   foreach layer {Metal4 Metal5} {
     add_pdn_stripe -grid core -layer $layer -width $mesh_width($layer) -pitch $mesh_pitch($layer) \
       -spacing [expr {$mesh_pitch($layer) / 2.0 - $mesh_width($layer)}] -offset [expr {$mesh_pitch($layer) / 4.0}]
+  }
+
+  # A Metal5 pair just inside each edge of the band. The mesh's own pattern left the band's outer rows
+  # up to 47 um from the nearest Metal5 strap of one rail, VDD at the south edge and VSS at the north.
+  set port_boxes [lsort -integer -index 1 [lmap inst $ports {list $inst [[$inst getBBox] yMin]}]]
+  set band_y0 [um [[[lindex $port_boxes 1 0] getBBox] yMax]]
+  set band_y1 [um [[[lindex $port_boxes 2 0] getBBox] yMin]]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set edge_pitch [expr {2 * $edge_strap_width}]
+  foreach {offset first} [list [expr {$band_y0 + $edge_strap_inset}] POWER \
+      [expr {$band_y1 - $edge_strap_inset - 2 * $edge_strap_width - $edge_pitch}] GROUND] {
+    add_pdn_stripe -grid core -layer Metal5 -width $edge_strap_width -spacing $edge_pitch -pitch [um [$die yMax]] \
+      -offset [expr {$offset + $edge_strap_width / 2.0 - $core_y0}] -number_of_straps 1 -starts_with $first
   }
   add_pdn_connect -grid core -layers {Metal1 Metal4}
   add_pdn_connect -grid core -layers {Metal4 Metal5}
@@ -247,29 +283,32 @@ if {$level eq "rtr_port"} {
     draw $net TopMetal2 $bus_x0 [lindex $span 0] $bus_x1 [lindex $span 1]
   }
 
-  # TopMetal2 straps over the partitions' straps; VDD ends in the inner buses, and VSS stops short of them
-  # and reaches the outer buses on TopMetal1 underneath
-  foreach column $columns {
+  # TopMetal2 straps over the partitions' straps and the corridor's column. Both rails stop short of the
+  # inner buses and reach their own bus on TopMetal1 underneath, joined by TopVia2 at both ends. VDD
+  # straps drawn into the inner buses on TopMetal2 alone left the solver (make ir and the sign-off alike)
+  # with every VDD strap 10 mV above the south bus, so that all VDD current came from the north taps.
+  set rail_bus(VDD,north) $inner_north
+  set rail_bus(VDD,south) $inner_south
+  set rail_bus(VSS,north) $outer_north
+  set rail_bus(VSS,south) $outer_south
+  set y0 [expr {[lindex $inner_south 1] + [dbu $bus_gap]}]
+  set y1 [expr {[lindex $inner_north 0] - [dbu $bus_gap]}]
+  foreach column [concat $columns $corridor_columns] {
     lassign $column net x0 x1
-    if {$net eq "VDD"} {
-      set y0 [lindex $inner_south 0]
-      set y1 [lindex $inner_north 1]
-    } else {
-      set y0 [expr {[lindex $inner_south 1] + [dbu $bus_gap]}]
-      set y1 [expr {[lindex $inner_north 0] - [dbu $bus_gap]}]
-      draw VSS TopMetal1 $x0 $north_edge $x1 [lindex $outer_north 1]
-      draw VSS TopMetal1 $x0 [lindex $outer_south 0] $x1 $south_edge
-      via_array VSS $x0 [lindex $outer_north 0] $x1 [lindex $outer_north 1]
-      via_array VSS $x0 [lindex $outer_south 0] $x1 [lindex $outer_south 1]
-      via_array VSS $x0 $north_edge $x1 $y1
-      via_array VSS $x0 $y0 $x1 $south_edge
-    }
+    draw $net TopMetal1 $x0 $north_edge $x1 [lindex $rail_bus($net,north) 1]
+    draw $net TopMetal1 $x0 [lindex $rail_bus($net,south) 0] $x1 $south_edge
+    via_array $net $x0 [lindex $rail_bus($net,north) 0] $x1 [lindex $rail_bus($net,north) 1]
+    via_array $net $x0 [lindex $rail_bus($net,south) 0] $x1 [lindex $rail_bus($net,south) 1]
+    via_array $net $x0 $north_edge $x1 $y1
+    via_array $net $x0 $y0 $x1 $south_edge
     draw $net TopMetal2 $x0 $y0 $x1 $y1
 
     # TopVia2 along every TopMetal1 of the same rail under the strap: partition pins and band straps
-    foreach inst $ports {
-      set box [$inst getBBox]
-      via_array $net $x0 [$box yMin] $x1 [$box yMax]
+    if {$column in $columns} {
+      foreach inst $ports {
+        set box [$inst getBBox]
+        via_array $net $x0 [$box yMin] $x1 [$box yMax]
+      }
     }
     foreach swire_object [[$block findNet $net] getSWires] {
       if {$swire_object eq $swire($net)} {
@@ -308,7 +347,7 @@ if {$level eq "rtr_port"} {
   set report [open $out/grid.txt w]
   set width(VDD) 0
   set width(VSS) 0
-  foreach column $columns {
+  foreach column [concat $columns $corridor_columns] {
     lassign $column net x0 x1
     set width($net) [expr {$width($net) + [um [expr {$x1 - $x0}]]}]
   }
