@@ -293,14 +293,18 @@ if {$level eq "rtr_port"} {
   set rail_bus(VSS,south) $outer_south
   set y0 [expr {[lindex $inner_south 1] + [dbu $bus_gap]}]
   set y1 [expr {[lindex $inner_north 0] - [dbu $bus_gap]}]
+  # over the corridor the partition's TopMetal1 obstruction reaches its edge, so the margin's TopMetal1
+  # stops a spacing short of it
+  set obstruction_gap [[$tech findLayer TopMetal1] getSpacing]
   foreach column [concat $columns $corridor_columns] {
     lassign $column net x0 x1
-    draw $net TopMetal1 $x0 $north_edge $x1 [lindex $rail_bus($net,north) 1]
-    draw $net TopMetal1 $x0 [lindex $rail_bus($net,south) 0] $x1 $south_edge
+    set gap [expr {$column in $columns ? 0 : $obstruction_gap}]
+    draw $net TopMetal1 $x0 [expr {$north_edge + $gap}] $x1 [lindex $rail_bus($net,north) 1]
+    draw $net TopMetal1 $x0 [lindex $rail_bus($net,south) 0] $x1 [expr {$south_edge - $gap}]
     via_array $net $x0 [lindex $rail_bus($net,north) 0] $x1 [lindex $rail_bus($net,north) 1]
     via_array $net $x0 [lindex $rail_bus($net,south) 0] $x1 [lindex $rail_bus($net,south) 1]
-    via_array $net $x0 $north_edge $x1 $y1
-    via_array $net $x0 $y0 $x1 $south_edge
+    via_array $net $x0 [expr {$north_edge + $gap}] $x1 $y1
+    via_array $net $x0 $y0 $x1 [expr {$south_edge - $gap}]
     draw $net TopMetal2 $x0 $y0 $x1 $y1
 
     # TopVia2 along every TopMetal1 of the same rail under the strap: partition pins and band straps
