@@ -58,9 +58,6 @@ set route_slew_margin 20
 set route_hold_margin 0.1
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
-# the top's registers are clocked this much after the partitions' registers, because the switch
-# requests leave the partitions late in their cycle and the grants and switch inputs had 1.9 ns to spare
-set top_clock_offset 0.8
 set timing_derate 0.05
 set placed_wns_fraction 0.05
 

@@ -169,7 +169,7 @@ proc top_latencies {{group all}} {
   return $latencies
 }
 set port_arrivals [lmap iterm $port_pins {pin_arrival [$iterm getInst] clk}]
-set target [expr {[mean $port_arrivals] + $port_latency + $top_clock_offset}]
+set target [expr {[mean $port_arrivals] + $port_latency}]
 puts [format "tree built: registers' mean %.3f ns, behind the gates %.3f ns, partition pins %s ns, partition insertion %.3f ns" \
   [mean [top_latencies ungated]] [mean [top_latencies gated]] [join [lmap value $port_arrivals {format %.3f $value}]] $port_latency]
 
