@@ -1,0 +1,75 @@
+Repair after detailed routing
+=============================
+
+Both levels missed setup after extraction by more than they had at global
+route, through weak gates on long wires that the global routes' estimates
+had not shown. The flow now has an ``eco`` stage between detailed routing and
+finishing (``flow/eco.tcl``, ``make eco-port`` and ``make eco-top``). It
+extracts the routed database, repairs slew, capacitance, setup (with a
+margin of 0.1 ns) and hold (margin 0.05 ns) on the extracted parasitics,
+legalizes only the new and resized cells, routes the design globally again
+and then routes every net in detail.
+
+The stage was tried on the release's partition (``make signoff`` at a922ff1)
+and on the top placed and routed at 0a77407, in the working build, on 8 and
+4 threads.
+
+Three problems shaped it
+------------------------
+
+The resizer builds its buffer trees from global routes, and a session that
+starts from a routed database has none::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout5317/X' and net 'net5232' at grid (2271600, 32400): found route to 1 pins, expected 8
+
+With a global route in the session and its estimates loaded before the
+extraction, the repair ran, but it judged slew on the estimates: the
+``nand3_1`` that drives 216 fF on the worst path (``link_clear`` to
+``tx_crc[7]``) stayed at 2.67 ns against 2.51 ns. Placement estimates
+under the extraction keep the extracted figures on every net that the
+repair leaves alone, and in a trial on the repaired partition that
+``repair_design`` then mended both slew misses and 15 capacitance misses.
+The stage therefore loads placement estimates, reads the extraction over
+them, and routes globally only after the repair.
+
+The detailed router can't read back about 5% of its own wires, those that
+end in a point with an explicit extension at an off-grid pin, and stops::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3652.32, 202.02) end=(3666.72, 202.86), layer Metal3 on net tx_data[8]
+
+In the DEF that net is ``( 3652320 202860 ) ( 3666720 * 0 )`` followed by a
+jog on the same layer. Removing the wires of the 1,777 such nets let it
+start, but it did not keep the remaining wires either: the first pass
+reported 368,753 violations, 164,347 of them shorts on Metal3. Every wire is
+therefore routed again from the new global routes, which costs one more
+detailed route (about 20 minutes at each level).
+
+Figures
+-------
+
+Extracted slack at the slow corner, hold at the fast and slow corners. The
+trials used the estimates of the global route; the flow's stage uses the
+placement's estimates under the extraction, and its figures come with the
+release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - before (WNS, TNS, hold)
+     - after the stage (WNS, TNS, hold)
+     - changes
+   * - partition, release of a922ff1
+     - -0.755 ns, -4.71 ns, -0.003 / -0.020 ns, 23 slew or capacitance pins
+     - -0.192 ns, -0.20 ns, +0.024 / +0.048 ns, 2 slew pins and one fanout of 9
+     - 51 cells added, 17 resized, 0 DRC, 0 antenna after 2 rounds
+   * - top, placed and routed at 0a77407
+     - -2.168 ns, -309.82 ns, +0.012 / +0.144 ns
+     - -1.648 ns, -300.59 ns, +0.014 / +0.167 ns
+     - 134 cells added, 130 resized, 0 DRC, 0 antenna after 3 rounds
+
+The partition's last path after the trial runs from ``sw_gnt_valid`` to
+the input buffer SRAM's ``B_MEN`` through a ``nor2_2`` on 188 fF; a repair
+on that database's own extraction brought it to +0.015 ns in the trial
+session. The top's remaining miss is the allocator's (see
+`rtr_top_allocator_loop.rst <rtr_top_allocator_loop.rst>`_).
