@@ -856,7 +856,17 @@ center. From there it reaches the clock pins of ``u_port1`` and ``u_port2``
 directly and those of ``u_port0`` and ``u_port3`` through the corridors.
 Each partition's clock pin is at the middle of its inner edge. The top's
 own registers are balanced with the partitions' registers, because every
-path between the levels starts and ends at a register.
+path between the levels starts and ends at a register. The top's registers
+and its clock gates hang on two roots at the band's center, each with a
+delay chain that brings the mean arrival of its registers to the partitions'
+pin latency plus the partition's own insertion delay. The tree builder does
+not balance through a clock gate, so with the gates as sinks of the
+registers' tree the registers behind them arrived 0.76 ns after the rest.
+
+The link ports' budgets count from the mean arrival at the top's
+registers, while the links run from the die pins straight into the
+partitions. The top's registers therefore stay at the partitions' mean, and
+no useful skew is applied between the levels.
 
 The SRAMs' clock pins are taken from an earlier point of the partition's
 tree than the registers. This gives the 5.3 ns read from edge 5 to edge 6

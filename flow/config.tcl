@@ -262,8 +262,8 @@ proc cover_corridor {} {
   # Metal5 over the corridor, one routing cell wider on each side because the router's cells at its
   # edges keep their capacity, holds the global routes to Metal2 and Metal3 there, and it is removed
   # before the database is written; Metal3 takes a smaller adjustment to carry the nets that crossed
-  # on Metal5
-  set_global_routing_layer_adjustment Metal3 0.3
+  # on Metal5 (at 0.3 the column beside the cover overflowed by one track in 9 cells)
+  set_global_routing_layer_adjustment Metal3 0.2
   set routing_cell 7.2
   set corridor_cover [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
     [expr {round(($corridor_x0 - $routing_cell) * $dbu)}] 0 \
