@@ -95,6 +95,19 @@ foreach inst [$block getInsts] {
 check_placement
 connect_supplies
 
+# The router neither reads back every wire of its own (DRT-1010 on wires that end in an extended point,
+# about 5% of the nets) nor keeps the untouched wires as they are, so every wire is routed again. The
+# wires go before the global route, which otherwise routes only the nets without one, around the others.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: $cleared nets to route again"
+
 # global route of the repaired netlist, judged by its overflow
 if {$level eq "rtr_port"} {
   set corridor_cover [cover_corridor]
@@ -112,19 +125,6 @@ if {$overflow > 0} {
   utl::error FLW 82 "the eco's global route leaves $overflow overflows; see $out/eco_congestion.rpt"
 }
 puts "eco: $added cells added, $changed resized"
-
-# The router neither reads back every wire of its own (DRT-1010 on wires that end in an extended point,
-# about 5% of the nets) nor keeps the untouched wires as they are, so every wire is routed again from
-# the global routes.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
-}
-puts "eco: $cleared nets to route again"
 
 set route_args [list -output_drc $out/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
