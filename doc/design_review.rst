@@ -7,7 +7,7 @@ floorplan, timing budgets across the boundary, the clock and power plans,
 and the protocol's hazards. Each row is a fault shown on such a case, with
 its fix and the test or run that covers it. Rows 14 to 19 were found in a
 second reading of the corrected plan, and rows 20 to 25 in the first
-routing and sign-off of both levels. Bench runs are named as in the
+routing and sign-off of both levels, and rows 26 to 29 in their closure. Bench runs are named as in the
 Henna-RTR specification, section "Verification".
 
 .. list-table::
@@ -235,3 +235,38 @@ Henna-RTR specification, section "Verification".
      - None yet. The band's mesh over the allocator and crossbar needs to
        be denser.
      - sign-off ``ir`` (open), IR map of ``rtr_top``
+   * - 26
+     - The top's clock gates were sinks of the registers' tree, and the
+       builder does not balance through a gate, so the 497 registers behind
+       them arrived 0.76 ns after the other 2,869.
+     - moderate
+     - The gates hang on a root of their own with its own delay chain,
+       balanced to the same mean as the registers' root.
+     - the top's clock tree (``runs/rtr_top_allocator_loop.rst``), sign-off
+       ``clocks``
+   * - 27
+     - The shift mode left ``rst_n`` and ``presetn`` free, so the reset
+       bypass of test mode was timed to ``u_regs.counters[73]`` against the
+       7.41 ns bound and missed by 0.251 ns, while the specification's mode
+       table holds both resets released in that mode.
+     - minor
+     - Both shift SDCs hold the resets at 1 by case analysis.
+     - ``make flat-timing``, sign-off ``slack`` in mode ``shift``
+   * - 28
+     - Clocking the top's registers 0.8 ns after the partitions' to help
+       the switch requests moved every link budget with them, since the
+       links' budgets count from the top registers' mean and the links run
+       straight into the partitions. The transmit outputs then missed hold
+       by 0.214 ns.
+     - moderate
+     - No useful skew between the levels. The top's registers stay at the
+       partitions' mean.
+     - the top's clock tree, sign-off ``slack`` and ``clocks``
+   * - 29
+     - The routed levels missed setup by more than at global route (the
+       partition by 0.71 ns, the top by 2.2 ns), through weak gates on long
+       wires that the global routes' estimates did not show.
+     - serious
+     - A repair on the extracted parasitics after detailed routing, followed
+       by a new global and detailed route (the ``eco`` stage).
+     - ``runs/eco_repair.rst``, both levels' final figures

@@ -42,7 +42,12 @@ jog on the same layer. Removing the wires of the 1,777 such nets let it
 start, but it did not keep the remaining wires either: the first pass
 reported 368,753 violations, 164,347 of them shorts on Metal3. Every wire is
 therefore routed again from the new global routes, which costs one more
-detailed route (about 20 minutes at each level).
+detailed route (about 20 minutes at each level). The wires must go before
+that global route: in the first release attempt the router routed only the
+nets without a wire, around the others, and left 3 overflows beside the
+partition's corridor::
+
+   [ERROR FLW-0082] the eco's global route leaves 3 overflows; see build/rtr_port/eco_congestion.rpt
 
 Figures
 -------
