@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: ir_map.py --features F.txt --rail VDD A.csv B.csv --rail VSS C.csv --limit-mv 7.2 --title T --out F.png
+# usage: ir_map.py --features F.txt --rail VDD A.csv B.csv --rail VSS C.csv --limit-mv 7.2 [--scale-mv 16] --title T --out F.png
 import argparse
 import csv
 import math
@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--rail", nargs="+", action="append", required=True)
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--limit-mv", type=float, required=True)
+    parser.add_argument("--scale-mv", type=float, default=0.0, help="top of the colour scale, so that maps of one level compare")
     parser.add_argument("--tile", type=float, default=10.0)
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1200)
@@ -89,7 +90,10 @@ def main():
     panels = []
     for rail, *files in args.rail:
         panels.append((rail, read_drops(files, args.supply, rail, args.tile)))
-    scale = max([args.limit_mv] + [max(drops.values(), default=0.0) for _, drops in panels])
+    worst = max([max(drops.values(), default=0.0) for _, drops in panels])
+    scale = args.scale_mv if args.scale_mv > 0 else max(args.limit_mv, worst)
+    if worst > scale:
+        parser.error(f"the worst drop {worst:.2f} mV is above the scale of {scale:.2f} mV")
 
     for index, (rail, drops) in enumerate(panels):
         shift = -index * (height + gap)
