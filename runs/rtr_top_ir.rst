@@ -1,0 +1,314 @@
+Static drop of both levels: the analyses reconciled and the top's grid
+======================================================================
+
+The release (a922ff1) was read at 3.36 mV in the partition and 17.2 mV in
+the top (VDD) by the sign-off, and at 9.19 mV and 28.0 mV by ``make ir``.
+Both use OpenROAD's ``analyze_power_grid``. They differed in three inputs,
+not in the feed.
+
+.. list-table:: The two analyses at the release
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - input
+     - sign-off ``ir``
+     - ``make ir`` at af28389
+   * - feed, partition
+     - its supply pins on their highest layer: the twelve TopMetal1 straps
+       a rail, whole length
+     - the same pins
+   * - feed, top
+     - the six TopMetal2 taps a rail of ``[power] sources``
+     - the same taps (``-vsrc``)
+   * - power of each instance
+     - its own simulation of the final netlists with the clock trees,
+       extracted parasitics, typical corner: partition 86.12 mW, top
+       404.73 mW with each partition at its own run's power
+     - the synthesized netlists' activity annotated on the final
+       netlists, estimated parasitics, typical corner: partition 80.2 mW,
+       top 350.5 mW with partitions at 74.2 to 74.5 mW
+   * - buffers at the partitions' clock pins
+     - 45 uW each
+     - 1.64 mW each: the top read the partition's placed abstract, whose
+       clock pin carries every register's clock pin
+   * - resistances
+     - the kit's (tech LEF): Metal1 0.135 ohm/sq, Metal2 to Metal5 0.103,
+       Via1 to Via4 20 ohm a cut, TopVia1 4, TopVia2 2.2
+     - the database's, which ``set_layer_rc`` of the platform's
+       ``setRC.tcl`` had rewritten: Metal1 1.367 ohm/sq, Metal4 0.126,
+       Metal5 0.137, Via1 to Via4 2 ohm, TopVia1 0.4
+   * - session
+     - database only
+     - kit LEFs and Liberty loaded before the database
+
+The partition was solved on its release database with the sign-off's own
+instance powers (``power/instances.tsv`` of its run), changing one input at
+a time:
+
+.. list-table:: Partition, release, sign-off's powers (86.12 mW)
+   :header-rows: 1
+
+   * - resistances
+     - session
+     - VDD
+     - VSS
+   * - database's
+     - LEFs and Liberty
+     - 15.2 mV
+     - 20.9 mV
+   * - kit's
+     - LEFs and Liberty
+     - 7.83 mV
+     - 7.15 mV
+   * - kit's
+     - Liberty only
+     - 6.71 mV
+     - 6.97 mV
+   * - kit's
+     - LEFs only
+     - 3.36 mV
+     - 2.98 mV
+   * - sign-off
+     -
+     - 3.36 mV
+     - 2.98 mV
+
+With Liberty in the session the solver doubled the drop at the same powers
+and resistances. The SRAM's Liberty names its supply pins ``VDD``,
+``VDDARRAY`` and ``VSS``, its LEF ``VDD!``, ``VDDARRAY!`` and ``VSS!``,
+which is the likely cause; it was not traced further. ``flow/ir.tcl`` now
+runs in two sessions: the first annotates the activity and writes each
+instance's power, the second reads the database alone, sets the tech LEF's
+resistances and solves. The top reads the partition's routed Liberty
+(``views/``) where it exists.
+
+.. list-table:: Release databases, before and after the reconciliation
+   :header-rows: 1
+
+   * - level
+     - analysis
+     - power
+     - VDD
+     - VSS
+     - worst VDD
+     - worst VSS
+   * - partition
+     - sign-off
+     - 86.12 mW
+     - 3.36 mV
+     - 2.98 mV
+     - ``_30553_`` among the worst, (447.6, 468.2)
+     - (3122.6, 56.9)
+   * - partition
+     - ``make ir``, af28389
+     - 80.2 mW
+     - 7.29 mV
+     - 9.19 mV
+     - (1721.3, 45.4), corridor
+     - ``clkload26`` (1939.9, 41.2), corridor
+   * - partition
+     - ``make ir``, 0f701c1
+     - 80.2 mW
+     - 2.96 mV
+     - 2.56 mV
+     - ``_30553_`` (468.4, 468.6)
+     - (456.5, 472.5)
+   * - top
+     - sign-off
+     - 404.73 mW
+     - 17.2 mV
+     - 11.3 mV
+     - ``place18321`` (1947.9, 1070.0)
+     - ``FILLER_132_3966`` (1924.1, 1564.9)
+   * - top
+     - ``make ir``, af28389
+     - 350.5 mW
+     - 28.0 mV
+     - 24.8 mV
+     - ``clock_u_port2_buffer`` (1854.2, 1062.6)
+     - ``clock_u_port3_buffer`` (1854.2, 1066.3)
+   * - top
+     - ``make ir``, 0f701c1
+     - 353.8 mW
+     - 15.6 mV
+     - 10.1 mV
+     - ``place18321`` (1947.9, 1070.0)
+     - ``FILLER_132_3966`` (1924.1, 1564.9)
+
+Both analyses now find the same worst cells. What remains is power: the
+flow's activity misses the nets added after synthesis, so ``make ir`` reads
+87% of the sign-off's power in the top and 93% in the partition, and its
+drops are lower in proportion.
+
+The top's hot spots
+-------------------
+
+Two causes add up in the release's top. Every VDD strap sat about 10 mV
+above the south bus, directly over it, so all VDD current came from the
+north taps: at the partitions' supply pins VDD dropped 5.4 mV at
+``u_port0`` and 11.7 mV at ``u_port3``, while VSS dropped 3.7 to 4.6 mV at
+all four. The VDD straps ran into the inner buses on TopMetal2, while the
+VSS straps stopped short and joined their bus through TopMetal1 and TopVia2,
+and only VDD showed the step. Drawing the VDD straps as the VSS straps
+removed it (on the top placed at 0a77407, VDD 12.1 to 6.5 mV). Extra
+TopVia2 and TopMetal1 under the overlap alone did not. The metal was joined
+in both forms, so the step is the solver's, but the sign-off uses the same
+solver.
+
+The other cause is the corridor's column. The partitions draw no strap
+over their corridor, and the band had none of its own there, so the cells
+of that column (the allocator, the crossbar's middle, and the buffers at
+the partitions' clock pins and switch ports along the band's edges) drew
+their current along the band's Metal5 from the partition straps 180 um
+away. The mesh's pattern also left the band's outer rows 47 um from the
+nearest Metal5 strap of VDD at the south edge and of VSS at the north edge,
+which is where the sign-off put the worst cell of each rail.
+
+``flow/pdn.tcl`` now draws:
+
+- two pairs of 20 um straps over the corridor's column, on TopMetal2 from
+  bus to bus and on TopMetal1 in the band, joined by TopVia2 and to the
+  band's Metal5 by TopVia1;
+- a 3.2 um Metal5 pair inside each long edge of the band;
+- every TopMetal2 strap ending 2.5 um short of the inner bus, with
+  TopMetal1 and TopVia2 to its own bus, VDD and VSS alike.
+
+TopMetal2 across the die is now 244 um a rail (204 um before).
+
+Tracks
+~~~~~~
+
+Counted on the grid's database over the band (a track is taken where a
+supply shape, widened by the layer's spacing and half its width, touches
+it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - corridor's column, before
+     - after
+     - whole band width, added
+   * - Metal2 (vertical)
+     - 53 of 666
+     - 53
+     - 0
+   * - Metal3 (horizontal)
+     - 137 of 1,224
+     - 137
+     - 0
+   * - Metal4 (vertical)
+     - 64 of 666
+     - 64
+     - 0
+   * - Metal5 (horizontal)
+     - 100 of 1,224
+     - 136
+     - 36 (9 a strap)
+
+The TopMetal1 and TopMetal2 straps take no signal track. ``pdngen`` joins
+the band's TopMetal1 to Metal5 only, where the mesh already lands, so no
+new via stack crosses Metal2 to Metal4, where the partitions' wires and
+the crossbar's buses enter the band. The edge pairs take 36 of the band's
+1,224 Metal5 tracks at every vertical cut, against the 1,600 nets that
+cross the band's middle (``doc/specification.rst``, band height).
+
+Flow run
+~~~~~~~~
+
+``make -o views-port -o gds-port -o finish-port -o route-port -o grt-port
+-o cts-port -o place-port -o abstract-port grt-top`` at d745d1a, on four
+cores, with the release's partition and the top's synthesis and floorplan
+of 0a77407:
+
+::
+
+   placed: WNS 0.134 ns (limit -0.371), TNS 0.00 ns, hold WNS 0.115 ns at fast, utilization 82.2%
+   clock tree: insertion 4.138 ns, skew 1.063 ns, partition pins 1.322 to 1.455 ns with 1.742 ns inside, ...
+     WNS -0.849 ns, TNS -139.48 ns, hold WNS -0.012 ns at fast, 0.313 ns at slow
+   routed globally: overflow 0, WNS -1.958 ns, TNS -654.55 ns, hold WNS 0.034 ns at fast
+   global route: overflow 0, antenna nets 134, WNS -1.414 ns, TNS -273.10 ns, hold WNS 0.032 ns at fast, 0.306 ns at slow
+
+As at 0a77407, the first global route needed its extra iterations to reach
+0 overflow.
+
+.. list-table:: Top, old grid (0a77407) and new grid
+   :header-rows: 1
+
+   * - figure
+     - 0a77407
+     - new grid
+   * - placed WNS
+     - +0.069 ns
+     - +0.134 ns
+   * - global route overflow
+     - 0
+     - 0
+   * - global route WNS, TNS
+     - -1.644 ns, -309.66 ns
+     - -1.414 ns, -273.10 ns
+   * - hold at global route, fast
+     - +0.030 ns
+     - +0.032 ns
+   * - Metal5 resources at global route
+     - 676,358 derated
+     - 661,275 (2.2% fewer; Metal2 to Metal4 unchanged)
+   * - ``make ir`` VDD, VSS (flow's power)
+     - 12.1 mV, 6.9 mV (339.6 mW)
+     - 6.42 mV, 6.90 mV (352.3 mW, clock tree built)
+   * - worst place
+     - corridor's column, band's south edge
+     - the band west of its center: ``place18265`` (871.7, 1212.9), ``clkbuf_leaf_20_clock_registers`` (879.6, 1210.0)
+
+76bfd4a keeps the corridor straps' margin TopMetal1 1.64 um off the
+partitions' obstruction. It changes no routing layer, and on the placement
+above it gives VDD 5.41 mV and VSS 6.00 mV (5.40 and 5.99 mV at d745d1a).
+
+Maps
+----
+
+Partition before and after the reconciliation, on one scale of 10 mV
+(``make ir`` at af28389 and at 0f701c1, release database; the partition's
+grid is unchanged):
+
+.. figure:: rtr_port_ir_map_release_before.png
+
+   ``rtr_port``, release, the flow's resistances.
+
+.. figure:: rtr_port_ir_map_release_after.png
+
+   ``rtr_port``, release, the kit's resistances, as the sign-off.
+
+Top before and after the grid change, on one scale of 18 mV (``make ir`` at
+0f701c1):
+
+.. figure:: rtr_top_ir_map_release.png
+
+   ``rtr_top``, release database, grid of a922ff1. The VDD straps are at
+   about 10 mV right above the south bus.
+
+.. figure:: rtr_top_ir_map_grid.png
+
+   ``rtr_top``, the new grid, global route of the run above.
+
+The maps were drawn with ``scripts/ir_map.py --scale-mv`` from the heat maps
+that ``make ir`` dumps.
+
+Not run
+-------
+
+The sign-off's ``ir`` was run alone (``--only ir``, then ``--only
+power,ir``) on the copied routed top of 0a77407, which has the old grid.
+Without a full partition run beside it, it counted the partitions at 0 mW
+(``figures: power_mw=59.434``, the top's own cells) and read::
+
+   drop/VDD  0.67108 % (at most 1), 8.05 mV at place17874 (1950.31, 1069.46)
+   drop/VSS  0.65217 % (at most 1), 7.83 mV at wire19525 (1943.96, 1572.18)
+
+That is the same place as the release's hot spot, but at a sixth of the
+load, so it is no before figure. The partition's ``--only power`` run on
+the release partition gave 86.124 mW, as at the release. The new grid was not detailed-routed, so it has no sign-off
+``ir``, ``drc`` or ``lvs`` figure; its figures are ``make ir`` on the
+global-routed database with placement parasitics and the flow's activity.
+Current density, the partition's own grid and the flow's activity (which
+stays 13% low in the top) were not changed.
