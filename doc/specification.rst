@@ -845,64 +845,68 @@ pins.
 Power grid and IR drop
 ----------------------
 
-.. list-table:: Power estimate (typical corner, power virus)
-   :header-rows: 1
-
-   * - item
-     - estimate
-   * - SRAM, one write and one read a cycle
-     - 59 pJ, 8.0 mW each, 128 mW for 16
-   * - clock, about 19,000 flip-flops ungated
-     - about 115 mW
-   * - data toggling
-     - about 70 mW
-   * - total
-     - about 320 mW, 265 mA a rail at 1.2 V
-
 Power is measured at the typical corner with the activity of the bench's
-``workload`` run on the netlists of both levels, taken over a window of
-2,800 cycles that starts 1,100 cycles after every link is up (10,066 to
-30,814 ns), where every SRAM writes and reads in at least 97% of the cycles
-and every data bit toggles 0.86 times a cycle. Each partition is measured
-with the activity of its own copy, and the top adds the four partitions to
-its own cells.
+``workload`` run, the power virus, over a window of 2,800 cycles that
+starts 1,100 cycles after every link is up (10,066 to 30,814 ns). In that
+window every SRAM writes and reads in at least 97% of the cycles and every
+data bit toggles 0.86 times a cycle. The figures below are the sign-off's
+on the routed release (a922ff1): the final netlists of both levels,
+simulated with their clock trees, and extracted parasitics. Each partition
+counts with its own run's power.
 
-.. list-table:: Measured power at the virus (typical corner)
-   :header-rows: 1
+The supply is budgeted at 1.25 times the measured virus power, which is
+the load that the IR limit below is stated for.
 
-   * - netlist
-     - one partition
-     - top's own cells
-     - total
-   * - synthesized, no clock tree
-     - 55.7 mW (SRAMs 32.9 mW)
-     - 33.3 mW
-     - 255.6 mW
-   * - partition with its clock tree, top placed without one
-     - 82.9 mW (clock tree 19.5 mW)
-     - 41.4 mW
-     - 373 mW, 311 mA a rail
-
-The measured power already exceeds the estimate by 17% before the top's
-clock tree is built, so the drop figures below are taken from the measured
-power, not from the estimate.
-
-The static drop limit is 2% of the supply at 1.25 times the virus power.
-Drop scales with current, so at the virus power the two levels together
-may drop 1.6%, which is shared out as below. Sign-off applies each level's
-share.
-
-.. list-table:: IR drop limits at the virus power
+.. list-table:: Power at the virus and the budget (typical corner, 1.2 V)
    :header-rows: 1
 
    * - part
-     - limit
+     - measured
+     - budget, 1.25 times
+   * - one partition (SRAMs 33.17 mW, clock 24.74 mW)
+     - 86.12 mW
+     - 107.65 mW
+   * - four partitions
+     - 344.49 mW
+     - 430.62 mW
+   * - top's own cells (clock 17.08 mW)
+     - 60.23 mW
+     - 75.29 mW
+   * - chip
+     - 404.73 mW, 337.3 mA a rail
+     - 505.91 mW, 421.6 mA a rail
+
+The plan's estimate was 320 mW (SRAMs 128 mW, clocks 115 mW, data 70 mW),
+21% below the measured power. The SRAMs (132.7 mW) and the clock networks
+of both levels (116.0 mW) came close, but the registers and logic take
+156.0 mW against the 70 mW estimated for data toggling. The grid below is
+sized on the measured current.
+
+The flow's own analysis (``make power``, ``make ir``) takes the activity
+of the synthesized netlists, which lacks the nets that placement and the
+clock tree add, and gives 353.8 mW on the release, 13% below the sign-off.
+Its drops are compared with the sign-off's at that ratio.
+
+The static drop limit is 2% of the supply at the budget power. Drop
+scales with current, so at the virus power the two levels together may
+drop 1.6%, which is shared out as below. Sign-off applies each level's
+share at the virus power.
+
+.. list-table:: IR drop limits
+   :header-rows: 1
+
+   * - part
+     - at the virus power
+     - at the budget power
    * - both levels
      - 1.6% (19.2 mV)
+     - 2.0% (24 mV)
    * - partition, from its TopMetal1 pins
      - 0.6% (7.2 mV)
+     - 0.75% (9.0 mV)
    * - top, from the taps to the partitions' pins and its own cells
      - 1.0% (12 mV)
+     - 1.25% (15 mV)
 
 Grid
 ~~~~
@@ -920,48 +924,68 @@ Grid
      - east-west
      - standard-cell rails
    * - partition
+     - Metal4, Metal5
+     - north-south, east-west
+     - mesh of 1.2 um every 40 um and 1.6 um every 50.4 um, kept out of
+       the corridor on Metal4
+   * - partition
      - Metal5
      - east-west
-     - straps over the rows, and across the whole width of each SRAM over
-       its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+     - straps across the whole width of each SRAM over its Metal4 supply
+       pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
    * - partition
      - TopMetal1
      - north-south
-     - straps, which are the partition's supply pins. The top's straps
+     - twelve 17 um pairs, which are the partition's supply pins. The
+       innermost pairs stand at the corridor's edges. The top's straps
        follow their positions.
    * - top
      - TopMetal2
      - north-south
      - straps directly over the partitions' TopMetal1 straps of the same
-       rail, joined by TopVia2 along their overlap, at least 140 um per
-       rail across the die and 200 um as the aim
+       rail, joined by TopVia2 along their overlap, and two pairs of 20 um
+       over the corridor's column, 244 um per rail across the die
    * - top
      - TopMetal2
      - east-west
-     - one bus per rail in each of the north and south margins, with three
-       taps per rail on each
+     - one 25 um bus per rail in each of the north and south margins, VDD
+       inner and VSS outer, with three taps per rail on each
    * - top
      - TopMetal1
      - north-south
-     - in the margins, the outer bus's straps under the inner bus
+     - in the margins, under the end of every strap, joining it to its own
+       bus by TopVia2. In the band, straps under every TopMetal2 strap,
+       joined to it by TopVia2 and to the band's Metal5 by TopVia1.
+   * - top
+     - Metal1, Metal4, Metal5
+     - as in the partition
+     - rails and mesh of the band, and a 3.2 um Metal5 pair inside each of
+       the band's long edges
 
-The band and the channels have their own TopMetal1 and TopMetal2 mesh. No
-east-west TopMetal2 crosses a partition, since it would cross the other
+No east-west TopMetal2 crosses a partition, since it would cross the other
 rail's straps on the same layer. The top's grid carries its own current
 north to south and does not count on current through a partition. In the
-corridor the rows take their supply from the Metal1 rails alone, because no
-via stack may land on Metal4 there. Via1 to Via4 have 20 ohm a cut. Over
-the crossbar and the SRAM stacks the grid is made denser where the IR maps
-show a hot spot, and both levels' maps are drawn before and after.
+partition's corridor the rows take their supply from the Metal1 rails
+alone, because no via stack may land on Metal4 there. The partitions draw
+no strap over the corridor, so the band's own pairs there feed the
+allocator, the crossbar and the partitions' clock and port buffers at the
+band's edges. Via1 to Via4 have 20 ohm a cut, TopVia1 4 ohm and TopVia2
+2.2 ohm.
+
+Every TopMetal2 strap stops 2.5 um short of the inner bus and reaches its
+own bus on TopMetal1. A VDD strap drawn into the inner bus on TopMetal2
+alone is joined in metal, but the solver that sign-off uses then held every
+VDD strap about 10 mV above the south bus and fed VDD from the north taps
+only (``runs/rtr_top_ir.rst``).
 
 Drop in the top
 ~~~~~~~~~~~~~~~
 
-A 60 um margin holds two buses of 25 um, the 5 um spacing that TopMetal2
-needs beside wide metal, and 5 um to the die edge. A 20 um margin would
-hold two buses of at most 7.5 um.
+A 60 um margin holds two buses of 25 um, 2.5 um apart and 1 um from the
+die edge, with about 7 um left to the core. A 20 um margin would hold two
+buses of at most 7.5 um.
 
-The top's drop is estimated for 265 mA a rail, fed by three taps in each
+The top's drop is estimated for 337.3 mA a rail, fed by three taps in each
 margin at the middles of the thirds of the edge. TopMetal2 has 0.0145 ohm
 a square. The straps run 2,206 um between the buses and are fed from both
 ends, so with their load spread evenly a rail's straps drop :math:`I R / 8`
@@ -971,7 +995,7 @@ drops :math:`I \rho s / (48 w)` at the ends of the stretch for a bus of
 width :math:`w`. TopMetal1 under the straps is left out, which makes the
 figures pessimistic.
 
-.. list-table:: Top drop by margin
+.. list-table:: Top drop by margin at the virus power
    :header-rows: 1
 
    * - north and south margins
@@ -979,64 +1003,98 @@ figures pessimistic.
      - bus
      - straps, 140 um a rail
      - total
-     - straps, 200 um a rail
+     - straps, 244 um a rail
      - total
    * - 20 um
      - 7.5 um
-     - 11.5 mV
-     - 7.6 mV
-     - 19.0 mV
-     - 5.3 mV
-     - 16.8 mV
+     - 14.6 mV
+     - 9.6 mV
+     - 24.2 mV
+     - 5.5 mV
+     - 20.1 mV
    * - 60 um
      - 25 um
-     - 3.4 mV
-     - 7.6 mV
-     - 11.0 mV
-     - 5.3 mV
-     - 8.7 mV
+     - 4.4 mV
+     - 9.6 mV
+     - 14.0 mV
+     - 5.5 mV
+     - 9.9 mV
 
-Against the top's 12 mV, 20 um margins fail even with 200 um of strap. The
-60 um margins with 200 um of strap leave about 3 mV for the band's mesh and
-the top's own cells. All figures here are estimates until the IR maps of
-both levels give them.
+Against the top's 12 mV, 20 um margins fail even with 244 um of strap. The
+60 um margins with the drawn 244 um leave about 2 mV for the band's mesh
+and the top's own cells.
 
 Measured drop
 ~~~~~~~~~~~~~
 
-``make ir`` solves each rail of each level with the measured power. The top
-is fed only at its six taps a rail and carries each partition as a load at
-its supply pins. The partition is fed over its TopMetal1 straps along their
-whole length, as the top's straps cover them. The maps of both levels,
-before any hot-spot work, are kept with the run records.
+``make ir`` and the sign-off solve each rail of each level with the same
+solver, feed and resistances. The partition is fed over the whole length
+of its TopMetal1 straps, its supply pins, because the top's TopMetal2
+straps cover them and join them with TopVia2 along their overlap. The top
+is fed only at its six taps a rail and carries each partition as a load of
+its own run's power at its supply pins. Both take the kit's resistances
+from the technology LEF, whatever the flow's ``set_layer_rc`` wrote into
+the database, and solve without Liberty in the session.
 
-.. list-table:: Static drop at the virus, before hot-spot work
+.. list-table:: Static drop at the virus
    :header-rows: 1
 
-   * - level
+   * - level and database
+     - analysis
+     - power
      - VDD
      - VSS
      - limit
      - worst place
-   * - partition, routed
-     - 7.3 mV
-     - 9.2 mV
+   * - partition, release
+     - sign-off
+     - 86.12 mW
+     - 3.36 mV
+     - 2.98 mV
      - 7.2 mV
-     - clock loads at the corridor's edge
-   * - top, routed, partitions at 74.2 to 74.5 mW
-     - 28.0 mV
-     - 24.8 mV
+     - north edge over the input buffer's stack
+   * - partition, release
+     - ``make ir``
+     - 80.2 mW
+     - 2.96 mV
+     - 2.56 mV
+     - 7.2 mV
+     - the same place (``_30553_``)
+   * - top, release
+     - sign-off
+     - 404.73 mW
+     - 17.2 mV
+     - 11.3 mV
      - 12 mV
-     - the partitions' clock buffers in the corridor's column at the
-       band's edges
+     - the corridor's column at the band's edges
+   * - top, release
+     - ``make ir``
+     - 353.8 mW
+     - 15.6 mV
+     - 10.1 mV
+     - 12 mV
+     - the same cells (``place18321``, ``FILLER_132_3966``)
+   * - top, placed at 0a77407 on the grid of a922ff1
+     - ``make ir``
+     - 339.6 mW
+     - 12.1 mV
+     - 6.9 mV
+     - 12 mV
+     - the corridor's column at the band's south edge
+   * - top, new grid, global route (d745d1a)
+     - ``make ir``
+     - 352.3 mW
+     - 6.42 mV
+     - 6.90 mV
+     - 12 mV
+     - the band west of its center (871.7, 1212.9)
 
-These figures are from ``make ir`` on the final databases of the first full
-pass (``runs/signoff_release.rst``). The band has no strap of its own over
-the corridor, so the clock buffers that stand there for the partitions and
-the cells around them draw their current sideways from the nearest straps.
-Both levels miss their share. A band strap over the corridor, on layers that
-leave the corridor's Metal4 to the partitions' wires, is the first
-hot-spot fix to try.
+At the release the partition meets its share, and the top missed its share
+at the corridor's column and on every VDD strap south of the band. With the
+grid above, scaling the drop by power puts the top's worst at about 7.9 mV
+at the sign-off's power, against 12 mV. The new grid has not been through
+the sign-off yet. ``runs/rtr_top_ir.rst`` holds the comparison of the two
+analyses and the maps of both levels before and after.
 
 Resets
 ------
