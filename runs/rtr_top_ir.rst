@@ -230,7 +230,9 @@ of 0a77407:
    global route: overflow 0, antenna nets 134, WNS -1.414 ns, TNS -273.10 ns, hold WNS 0.032 ns at fast, 0.306 ns at slow
 
 As at 0a77407, the first global route needed its extra iterations to reach
-0 overflow.
+0 overflow. The same command at 76bfd4a, whose change touches only TopMetal1 in
+the margins, reran the grid and every stage after it and printed the same
+four lines.
 
 .. list-table:: Top, old grid (0a77407) and new grid
    :header-rows: 1
