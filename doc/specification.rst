@@ -1092,8 +1092,9 @@ the database, and solve without Liberty in the session.
 At the release the partition meets its share, and the top missed its share
 at the corridor's column and on every VDD strap south of the band. With the
 grid above, scaling the drop by power puts the top's worst at about 7.9 mV
-at the sign-off's power, against 12 mV. The new grid has not been through
-the sign-off yet. ``runs/rtr_top_ir.rst`` holds the comparison of the two
+at the sign-off's power, against 12 mV. The sign-off's ``ir`` has read the
+routed new grid only with the top's own cells as load, at 4.87 mV against
+8.05 mV on the grid of 0a77407. ``runs/rtr_top_ir.rst`` holds the comparison of the two
 analyses and the maps of both levels before and after.
 
 Resets

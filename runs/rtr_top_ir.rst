@@ -296,21 +296,44 @@ Top before and after the grid change, on one scale of 18 mV (``make ir`` at
 The maps were drawn with ``scripts/ir_map.py --scale-mv`` from the heat maps
 that ``make ir`` dumps.
 
+Routed and signed-off figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ... route-top finish-top gds-top`` at 76bfd4a on the same placement::
+
+   detailed route: 0 violations, 1 antenna nets after 3 repair rounds, 0 signal shapes above Metal5
+   final: WNS -1.723 ns, TNS -318.97 ns, hold WNS 0.029 ns at fast, 0.151 ns at slow, insertion 3.919 ns,
+     skew 2.831 ns (extracted), 1 antenna nets
+
+The sign-off's ``ir`` was run alone on both routed tops, the copy of
+0a77407 with the old grid and the new one. Without a full partition run
+beside it, it counts the partitions at 0 mW, so it solves the top's own
+cells only (``power_mw`` 59.43 and 59.44). That is not the limit's load,
+but it compares the two grids with the sign-off's own solver, power and
+feed:
+
+.. list-table:: Sign-off ``ir``, top's own cells only
+   :header-rows: 1
+
+   * - routed top
+     - VDD
+     - VSS
+   * - 0a77407, old grid
+     - 8.05 mV at ``place17874`` (1950.31, 1069.46)
+     - 7.83 mV at ``wire19525`` (1943.96, 1572.18)
+   * - 76bfd4a, new grid
+     - 4.87 mV at ``place17982`` (1980.07, 1568.42)
+     - 4.68 mV at ``wire19627`` (1935.80, 1572.78)
+
+The same run passed ``routing`` (6 of 6 items) on the new grid. The
+partition's ``--only power`` run on the release partition gave 86.124 mW,
+as at the release.
+
 Not run
 -------
 
-The sign-off's ``ir`` was run alone (``--only ir``, then ``--only
-power,ir``) on the copied routed top of 0a77407, which has the old grid.
-Without a full partition run beside it, it counted the partitions at 0 mW
-(``figures: power_mw=59.434``, the top's own cells) and read::
-
-   drop/VDD  0.67108 % (at most 1), 8.05 mV at place17874 (1950.31, 1069.46)
-   drop/VSS  0.65217 % (at most 1), 7.83 mV at wire19525 (1943.96, 1572.18)
-
-That is the same place as the release's hot spot, but at a sixth of the
-load, so it is no before figure. The partition's ``--only power`` run on
-the release partition gave 86.124 mW, as at the release. The new grid was not detailed-routed, so it has no sign-off
-``ir``, ``drc`` or ``lvs`` figure; its figures are ``make ir`` on the
-global-routed database with placement parasitics and the flow's activity.
-Current density, the partition's own grid and the flow's activity (which
-stays 13% low in the top) were not changed.
+The sign-off's ``ir`` at the full load of the new grid needs a full
+partition run beside the top's, which was not made. The figures at full
+load are ``make ir``'s, at the flow's power. DRC and LVS of the new grid did not finish in this pass. Current density,
+the partition's own grid and the flow's activity (which stays 13% low in
+the top) were not changed.
