@@ -334,6 +334,10 @@ Not run
 
 The sign-off's ``ir`` at the full load of the new grid needs a full
 partition run beside the top's, which was not made. The figures at full
-load are ``make ir``'s, at the flow's power. DRC and LVS of the new grid did not finish in this pass. Current density,
+load are ``make ir``'s, at the flow's power. On the routed new grid the sign-off's ``grid`` passed (7 of 7 items),
+``antenna`` found the router's one remaining net (``flits[63]`` on Metal4,
+ratio 424.64, as at 0a77407), and ``lvs`` passed 10 of 11 items, the
+eleventh needing a signed-off partition. Its ``drc`` did not finish in
+this pass. Current density,
 the partition's own grid and the flow's activity (which stays 13% low in
 the top) were not changed.
