@@ -234,3 +234,66 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0
      - 0 (1 antenna net left)
      - 546,287
+   * - repair after routing on the release's partition, trial (``eco_repair.rst``)
+     - 92b7713 (trial version of the stage)
+     - eco, finishing
+     - -0.755 before, -0.192 after, extracted
+     - -4.71, -0.20
+     - -0.003, +0.024
+     - 
+     - 0
+     - 
+   * - repair after routing on the top of 0a77407, trial (``eco_repair.rst``)
+     - 92b7713 (trial version of the stage)
+     - eco, finishing
+     - -2.168 before, -1.648 after, extracted
+     - -309.82, -300.59
+     - +0.012, +0.014
+     - 
+     - 0
+     - 
+   * - ``rtr_top`` tree with the clock gates on their own root, on the placement of 0a77407 (``rtr_top_allocator_loop.rst``)
+     - 1f9a680
+     - clock tree
+     - -1.005
+     - -167.42
+     - +0.022
+     - 
+     - 
+     - 
+   * - the same, with the top's registers 0.8 ns after the partitions' (``rtr_top_allocator_loop.rst``)
+     - 1364978
+     - clock tree
+     - -0.200
+     - -6.07
+     - -0.214 (links' transmit outputs)
+     - 
+     - 
+     - 
+   * - ``rtr_top`` placement with the allocator's cone in a 425 um region (``rtr_top_allocator_loop.rst``)
+     - 1f9a680 with the region
+     - placement
+     - -1.174
+     - -169.13
+     - +0.140
+     - 
+     - 
+     - 
+   * - first ``make signoff`` of this release, clean clone (``signoff_release_1_0.rst``)
+     - 1bb9c2a
+     - partition global route
+     - -3.957 (first global route)
+     - -396.11
+     - -0.152
+     - 9 (Metal3 beside the corridor cover)
+     - 
+     - 
+   * - second ``make signoff``, clean clone (``signoff_release_1_0.rst``)
+     - a2cb401
+     - partition eco (3 overflows in its global route)
+     - -1.206 (partition, extracted before the eco)
+     - -22.42
+     - -0.035
+     - 0 (route), 3 (eco)
+     - 0
+     - 
