@@ -38,7 +38,8 @@ set placement_growth 0.12
 set sram_keepout 40.0
 set corridor_width 320.0
 set corridor_layer Metal4
-set die_aspect 1.40
+# the partition's outline in um, declared at RTL freeze
+set port_outline {3667.68 483.84}
 set die_margin_x 20.0
 set die_margin_y 60.0
 set port_channel 30.0

@@ -41,19 +41,22 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area * (1.0 + $placement_growth) + $sram_area) / $target_utilization}]
 
-# partition height from the die's aspect ratio, with four partitions stacked between the band and the margins
-set fixed_width [expr {2 * $core_margin_x + 2 * $die_margin_x}]
-set fixed_height [expr {8 * $core_margin_y + 2 * $port_channel + $band_height + 2 * $die_margin_y}]
-set k [expr {$die_aspect * $fixed_height - $fixed_width}]
-set core_height [expr {(-$k + sqrt($k * $k + 16.0 * $die_aspect * $core_area)) / (8.0 * $die_aspect)}]
+# The outline was fixed at RTL freeze from the area measured then, by the die's aspect ratio with four
+# partitions stacked between the band and the margins (see the specification, RTL freeze). It stays as
+# declared, and the utilization that today's netlist gives is checked against its target instead.
 set row_height 3.78
 set site_width 0.48
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $sram_area $core_width $core_height $die_width $die_height]
+set die_width [lindex $port_outline 0]
+set die_height [lindex $port_outline 1]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set utilization [expr {$core_area * $target_utilization / ($core_width * $core_height)}]
+if {$utilization > $target_utilization + $utilization_tolerance} {
+  utl::error FLW 23 [format "the netlist needs %.1f%% of the frozen outline's core, above %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * ($target_utilization + $utilization_tolerance)}]]
+}
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.1f%%" \
+  $cell_area $sram_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
