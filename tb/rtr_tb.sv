@@ -1354,7 +1354,7 @@ module rtr_tb;
     wait_up();
     tick(50);
 
-    // a CRC failure in descriptor entry 65 of every input lane, behind the 65 one-flit packets that
+    // a CRC failure in descriptor entry 65 of every input lane (at NUM_VC = 2), behind the one-flit packets that
     // took the entries before it since reset. The ejection port is stalled, so the lane holds them and
     // the kill of the entry is read back from the array, not taken from a bypass. The receiver routes
     // every flit as a head, and in a 16 x 16 torus no tail reads as a routing error, which would give
@@ -1364,7 +1364,7 @@ module rtr_tb;
       bit left;
       any_class = 1;
       lc.ej_pct = 0;
-      for (int i = 0; i < 65; i++)
+      for (int i = 0; i < ((PKT_GRANT > 66) ? 65 : PKT_GRANT - 2); i++)
         for (int k = 0; k < 4; k++)
           for (int v = 0; v < NUM_VC; v++) begin
             id = gen(k, 1, LOCAL, v);
@@ -1643,6 +1643,43 @@ module rtr_tb;
     configure(1, 1, 5, 5);
     check_counters("room", 1, 0, 1, 0);
     $display("errors: room done at cycle %0d", cycle);
+
+    // A neighbor that sends beyond its credits. With output 2 disabled, link 0 fills vc 0 to its credits
+    // with 16-flit packets, then sends an 11-flit packet into the reserve and a 6-flit packet, whose head
+    // finds 5 free slots and must be refused with a nak. It is replayed once output 2 has drained the vc.
+    begin
+      int over;
+      int naks;
+      naks = ls[0].naks_seen;
+      reg_write(A_ENABLE, 5'h1B);
+      lk[0].credit_excess = 17;
+      for (int i = 0; i < FLIT_GRANT / 16; i++)
+        queue(gen(0, 16, 2, 0));
+      queue(gen(0, 11, 2, 0));
+      over = gen(0, 6, 2, 0);
+      pkts[over].no_room = 1;
+      queue(over);
+      waited = 0;
+      while (!pkts[over].entered && waited < 1000) begin
+        tick(4);
+        waited += 4;
+      end
+      if (!pkts[over].entered)
+        fail("overrun: the 6-flit packet was not sent");
+      tick(8);
+      lk[0].send_pct = 0;
+      lk[0].credit_excess = 0;
+      tick(200);
+      reg_write(A_ENABLE, 5'h1F);
+      wait_up();
+      tick(300);
+      lk[0].send_pct = 100;
+      wait_quiet("overrun");
+      if (ls[0].naks_seen != naks + 1)
+        fail($sformatf("overrun: %0d naks for the refused head, expected 1", ls[0].naks_seen - naks));
+    end
+    check_counters("overrun", -1, -1, -1, -1);
+    $display("errors: overrun done at cycle %0d", cycle);
 
     // every credit is back
     check_idle_credits("errors");

@@ -388,6 +388,20 @@ module rtr_tb_link
       end
       return;
     end
+    if (pkts[id].no_room) begin
+      // sent beyond the credits into a vc without room for it: the head must be refused with a nak,
+      // and the replay is taken
+      pkts[id].no_room = 0;
+      fault_outstanding = 1;
+      if (nak_state == NAK_NONE) begin
+        nak_required.push_back(dut_expected);
+        nak_deadline.push_back(cycle + 2 * 64 + NAK_WAIT + 16 * 4);
+        nak_state = NAK_SENT;
+      end else if (nak_state == NAK_MAYBE) begin
+        nak_allowed.push_back(dut_expected);
+      end
+      return;
+    end
     if (!pkts[id].no_fault) begin
       if (lk[LINK].tx_seq_fault_count > 0) begin
         lk[LINK].tx_seq_fault_count--;
@@ -560,7 +574,11 @@ module rtr_tb_link
         replay = 0;
         if (src_size(LINK) > 0) begin
           // like an upstream router, whose vcs do not block each other, take the first of the next few
-          // packets that has room, and pick a vc of its class round-robin unless the vc is fixed
+          // packets that has room, and pick a vc of its class round-robin unless the vc is fixed. A
+          // packet of a fixed vc that waits for credits keeps the later packets off its vc where their
+          // class has another, so that a stream of short packets cannot starve it
+          bit waits [NUM_VC];
+          waits = '{default: 0};
           pick = -1;
           for (int j = 0; j < src_size(LINK) && j < 8 && pick < 0; j++) begin
             id = src_peek(LINK, j);
@@ -570,13 +588,15 @@ module rtr_tb_link
               for (int i = 1; i <= CLASS_VCS; i++) begin
                 int c;
                 c = pkts[id].src_cls * CLASS_VCS + (vc_rr + i) % CLASS_VCS;
-                if (fc[c] >= len && pc[c] >= 1) begin
+                if (!waits[c] && fc[c] >= len && pc[c] >= 1) begin
                   v = c;
                   break;
                 end
               end
-            if (fc[v] >= len && pc[v] >= 1)
+            if (fc[v] + lk[LINK].credit_excess >= len && pc[v] >= 1 && (pkts[id].fixed_vc || !waits[v]))
               pick = j;
+            else if (pkts[id].fixed_vc && CLASS_VCS > 1)
+              waits[v] = 1;
           end
           if (pick < 0)
             ls[LINK].idle_credit++;

@@ -217,6 +217,7 @@ package rtr_tb_pkg;
     bit     lossy;
     bit     forbidden;
     bit     no_fault;
+    bit     no_room;
     bit     entered;
     bit     delivered;
     int     kill_copies;
@@ -513,6 +514,8 @@ package rtr_tb_pkg;
     bit  send_while_down;
     bit  send_while_waiting;
     int  poke_cycles;
+    // flits a neighbor may send beyond its credits
+    int  credit_excess;
     // damage to copies sent to the dut
     int  tx_fault_pct;
     int  tx_fault_count;
