@@ -551,6 +551,56 @@ the flip-flop count and area of each, which are weighed against the
 single-class throughput above. The implemented value is set by trial
 synthesis.
 
+``NUM_VC`` = 2 is implemented. 4 is supported with one known shortfall,
+one packet credit a class that the allocator leaves unused (below). 8 is not
+supported, because a class of four VCs holds 64 flit credits against the
+credit loop of 80 cycles, so an output misses the per-port throughput of
+0.99 flit a cycle.
+
+.. list-table:: Bench at each ``NUM_VC``, RTL of dc4014d
+   :header-rows: 1
+
+   * - run
+     - 4, bench of 03aa2b4
+     - 8, bench of af28389
+   * - ``workload``
+     - passes
+     - fails, an output moves 0.874 flit a cycle while the neighbors wait
+       431 to 599 of 3,000 cycles for credits
+   * - ``onevc``
+     - passes
+     - watchdog at 20,000 cycles, 16-flit packets in one class move 0.60
+       flit a cycle (0.58 in the table above)
+   * - ``errors``
+     - fails its packet-credit audit only: output 0 sent 93 one-flit
+       packets in class 0 against 94 credits
+     - fails in the bench, which sent 65 one-flit packets a lane against
+       23 packet credits
+   * - ``starve``
+     - every packet is delivered, and the run reaches its watchdog at
+       30,000 cycles
+     - fails in the bench, whose upstream model let one-flit packets take
+       every credit of the VC that a 16-flit packet waited for
+   * - the other seven runs
+     - pass
+     - pass
+
+The bench of af28389 also failed ``errors`` and ``starve`` at 4 in the way
+given for 8. Both were limits of the bench, which 03aa2b4 removed without
+changing any run at 2.
+
+The output VC choice reads the room registered at the edge before, so it
+cannot see the grant of that edge. It therefore treats a VC with a single
+packet credit as full (two after a grant to that VC), and after a one-flit
+grant it takes one flit from the room of the class's best VC whichever VC
+was charged. An instrumented run at 4 showed one-flit heads waiting for
+that reason while a VC of their class still had a flit and a packet credit,
+and the packet-credit audit of ``errors`` finds the unused credit. The margin
+costs at most two packet credits a VC, which leaves at least 90 a class at 4
+and 84 at 8, above the loop of 80. Counting the last grant exactly would
+change the allocator at ``NUM_VC`` = 2 as well, so it was not done for this
+release.
+
 Floorplan
 ---------
 
