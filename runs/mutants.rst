@@ -303,3 +303,120 @@ compare, and a received data bit stuck at 0 in the head-room compare) and
 ``rtr_tx`` (``send_index`` never reset). In control logic ``rtr_mbist``'s
 ``read_en`` without reset and ``rtr_ibuf``'s ``flit_in`` stuck at 1 survive,
 within that draw's bar. None of these has a test yet.
+
+Tests for the partition's survivors
+-----------------------------------
+
+The partition's own draw was run again on af28389 to read its survivors
+(``signoff run signoff/rtr_port.toml --only mutants -j 4``, 481 s)::
+
+   OPEN  mutants      1 of 2 items passed, 481 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - finding
+   * - 3 (all)
+     - ``rtr_tx_table`` entry 91, bit 5 stuck at 0 on the free side's read
+     - Bit 5 is the upper VC bit of the entry (``{kill, vc, length - 1}``).
+       At ``NUM_VC`` = 2 every VC is 0 or 1, so the bit is always 0 and the
+       mutant changes nothing. It would need ``NUM_VC`` = 4 or more.
+   * - 12 (all)
+     - ``rtr_sram`` of the upper retry SRAM: read enable not gated by the
+       BIST's functional enable
+     - ``func_en`` is low only from a BIST start to its return, and a BIST
+       starts only on a disabled, idle port whose link stays in ``init``
+       while ``bist_busy`` is high. The transmitter then issues no read, so
+       the read enable is low there and the SRAM pins do not change.
+   * - 17 (all)
+     - ``rtr_ibuf`` VC 0, read-ahead bank 3: the kill bypass compares the
+       kill index with bank 1's index of the same row
+     - Reachable, and without a test yet. The bank register is loaded in
+       every cycle, so the mutant shows only when the first descriptor
+       pops in the cycle after the kill of the third descriptor (index 8n +
+       3) is stored, or, for the false kill, of the first (8n + 1), whose
+       two followers could not have arrived yet. So only a missed kill of a
+       third descriptor cut through right behind two queued packets shows,
+       which needs the pop and the tail's CRC failure two cycles apart.
+   * - 20 (all)
+     - ``rtr_tx`` ``send_index`` without reset
+     - ``link_clear_q`` resets to 1, and its branch loads ``send_index``
+       with 0 at every clock edge in reset and at the first edge after it,
+       before anything reads it. The mutant changes no output.
+   * - 26 (all)
+     - ``rtr_ibuf`` head-room compare with length bit 2 stuck at 0
+     - A head finds too little room only when the neighbor sends beyond
+       its credits, which no run did. Caught by the overrun section below.
+
+The ``errors`` run now ends with a neighbor that sends beyond its credits.
+Output 2 is disabled, so nothing leaves VC 0 of link 0, and link 0 fills
+that VC to its 112 flit credits with 16-flit packets. It then sends an
+11-flit packet into the reserve, which is accepted, and a 6-flit packet
+whose head finds 5 free slots. That head must be refused with exactly one
+``nak``. The neighbor pauses, output 2 is enabled again and drains the VC,
+and the replay is then accepted. The section takes about 1,850 cycles. On
+the mutated netlist of the run above with mutant 26 selected it fails::
+
+   BENCH FAIL t=229773000 cycle=31008 link 0: dut acknowledged seq 476, but it can only have accepted up to 475
+   BENCH FAIL t=232144000 cycle=31328 link 0: no nak for seq 476 after a damaged copy
+   BENCH FAIL t=232856000 cycle=31424 port 2 delivered an unknown packet, head d0a35c1b4888da45
+
+and it passes with no mutant selected.
+
+Result on the partition and the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commands, on 03aa2b4 (the route change of dc4014d and the bench above)::
+
+    signoff run signoff/rtr_port.toml --only mutants -j 4 --out /var/cache/henna-rtr/h-func/mut_port_after
+    signoff run signoff/rtr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out /var/cache/henna-rtr/h-func/top_after
+
+::
+
+   FAIL  mutants      2 of 3 items passed, 706 s
+           fail pending/*: nothing fails under the pending row rtr_port:mutants: remove the row
+
+The draw was the same as on af28389, and mutant 26 was caught by
+``test=errors``. The pending row ``rtr_port:mutants`` must now be removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - af28389
+     - 03aa2b4
+   * - partition, mutants over its modules
+     - 25 of 30 (bar 26)
+     - 26 of 30
+   * - partition, mutants in control logic
+     - 18 of 20
+     - 18 of 20
+   * - top, mutants over all modules
+     - 27 of 30
+     - 27 of 30
+   * - top, mutants in control logic
+     - 17 of 20
+     - 17 of 20
+   * - ``errors`` run
+     - 33,214 cycles
+     - 35,063 cycles
+   * - simulation of all runs on the RTL (``rtl_simulation_s``)
+     - 23.6 s
+     - 21.7 s (limit 40 s)
+
+The top's run passed its bench (15 of 15 items, 270 s) and coverage (98.41%
+of lines, 96.65% of branches), and its survivors stayed 2, 22 and 23 over
+all modules and 93, 95 and 103 in control logic. The top's draw was also run
+on dc4014d alone (the route change with the
+bench of af28389, ``--out /var/cache/henna-rtr/h-func/top_route``): bench 15
+of 15, coverage 98.41% of lines and 96.65% of branches, mutants 27 of 30 and
+17 of 20, ``rtl_simulation_s`` 21.9 s.
+
+The turning-back packets of class 1 on links 0 and 2, left out of the
+``starve`` run above, are in it since dc4014d, where the RTL takes the
+reference model's class. The partition's survivors are now 3, 12, 17 and 20
+over all modules and 102 and 107 in control logic. Not checked: other seeds of the draw, and a test
+for mutant 17.
