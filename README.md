@@ -132,14 +132,16 @@ inputs changes. `build/` holds every output and is never committed.
 |---|---|
 | `make place-port` | synthesis, floorplan, grid and placement of `rtr_port` |
 | `make abstract-port` | the partition's LEF (Metal4 corridor open, and a copy without Metal5 for the top's flow) and Liberty at each corner |
-| `make gds-port views-port` | clock tree, global and detailed routing, finishing, GDS and hand-off views of `rtr_port` |
+| `make gds-port views-port` | clock tree, global and detailed routing, the repair on extracted parasitics with its new route (`eco`), finishing, GDS and hand-off views of `rtr_port` |
 | `make place-top` | synthesis, floorplan, grid and placement of `rtr_top` on the partition's abstract |
-| `make gds-top views-top` | the top's clock tree, routing, finishing, GDS with the partitions merged, and its hand-off views |
+| `make gds-top views-top` | the top's clock tree, routing, repair after routing, finishing, GDS with the partitions merged, and its hand-off views |
+| `make views` | both levels' hand-off views, checked, in `build/views` |
 | `make power ir` | power with the power virus's activity, static drop and IR maps (`PORT_DB`, `TOP_DB` name other databases) |
+| `make virus-activity virus-report` | the power virus's activity on the final netlists and its power by level and group |
 | `make check-grid` | every supply net in one piece from its taps to every cell, SRAM and partition |
 | `make scan-sim reset-sim mbist-sim` | scan shift, four-state reset and memory BIST simulations of the final netlists |
 | `make flat-timing clock-tree clock-slew` | both levels together in OpenSTA, every mode and corner |
-| `make signoff` | both levels to GDS, `signoff run` on each, and every check above; takes about three hours |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; takes about four hours |
 | `make check` | holds the placed partition to the floorplan and scan targets |
 | `make pictures` | PNG pictures of both placed levels |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
