@@ -96,12 +96,6 @@ load_ff = 10
 
 # asynchronous resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the tester's resets reach the flip-flops directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
