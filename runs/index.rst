@@ -297,3 +297,21 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0 (route), 3 (eco)
      - 0
      - 
+   * - release 1.0: ``make signoff`` on a clean clone, both levels to GDS and sign-off (``signoff_release_1_0.rst``)
+     - 514a811
+     - GDS, views, sign-off (both FAIL), flat timing, clock tree and slew, gate simulations, drop, power virus
+     - -0.008 (partition, flow), -0.041 (partition, sign-off), -2.398 (top), -2.511 (flat), extracted
+     - -0.01, -389.04
+     - +0.012 (partition), -0.027 (top, links), -0.042 (flat)
+     - 0, 0
+     - 0, 0 (top: 7 antenna nets)
+     - 648,343 (partition), 553,507 (top)
+   * - ``rtr_port`` alone on a clean clone at the frozen outline, ``make views-port`` and its sign-off (``signoff_release_1_0.rst``)
+     - 96bb77f
+     - GDS, views, sign-off (OPEN: slack, electrical)
+     - -0.017 (flow), -0.019 (sign-off)
+     - -0.03
+     - -0.002
+     - 0
+     - 0
+     - 651,134
