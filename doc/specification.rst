@@ -820,7 +820,11 @@ measured size and the outline that it gives are these:
      - 3,708.00 x 2,638.02 um (9.782 mm2)
 
 Any later change to the RTL needs a reason from a report, a review or a
-failing test.
+failing test. One followed: the route unit's class rule for a packet that
+turns back (dc4014d, see Function), which added 2,043 um2 to the partition's
+standard cells. The partition's floorplan keeps the frozen outline and checks
+the utilization that the current netlist needs against its target (53.1%
+after that change), so the top's outline follows unchanged.
 
 Clocks and modes
 ----------------
