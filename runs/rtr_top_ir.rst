@@ -341,3 +341,40 @@ eleventh needing a signed-off partition. Its ``drc`` did not finish in
 this pass. Current density,
 the partition's own grid and the flow's activity (which stays 13% low in
 the top) were not changed.
+
+Release 1.0
+-----------
+
+``make ir`` ran on the final databases of release 1.0 (``make signoff`` at
+514a811, with this grid) and the maps were drawn again from its reports on
+the same scales as the maps above (10 mV for the partition, 18 mV for the
+top): `rtr_port_ir_map_release_1_0.png <rtr_port_ir_map_release_1_0.png>`_
+and `rtr_top_ir_map_release_1_0.png <rtr_top_ir_map_release_1_0.png>`_.
+
+.. list-table:: ``make ir``, release 1.0, the flow's own power
+   :header-rows: 1
+
+   * - level
+     - power
+     - VDD
+     - VSS
+     - worst
+   * - ``rtr_port``
+     - 79.4 mW
+     - 2.85 mV
+     - 2.53 mV
+     - ``FILLER_94_0`` at (5.0, 362.9) um
+   * - ``rtr_top``
+     - 350.7 mW with the partitions
+     - 7.62 mV
+     - 7.60 mV
+     - ``place17713`` at (1907.6, 1576.0) um, at the band's north edge under
+       the corridor straps
+
+The top's worst point moved from the band's south edge under the corridor
+(17.2 mV in the sign-off at a922ff1) to its north edge, at 7.62 mV against
+12 mV. The release's own sign-off measured no drop, since the partition's
+re-derived outline had moved the buses off the configured taps. The maps
+use the flow's power, not 1.25 times the power virus's; scaled to the
+sign-off's 401.31 mW the top's worst point would read about 8.7 mV, an
+estimate that assumes the drop grows with the power.
