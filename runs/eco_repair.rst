@@ -78,3 +78,31 @@ the input buffer SRAM's ``B_MEN`` through a ``nor2_2`` on 188 fF; a repair
 on that database's own extraction brought it to +0.015 ns in the trial
 session. The top's remaining miss is the allocator's (see
 `rtr_top_allocator_loop.rst <rtr_top_allocator_loop.rst>`_).
+
+In release 1.0
+--------------
+
+.. list-table:: The stage in ``make signoff`` at 514a811, extracted, slow corner
+   :header-rows: 1
+
+   * - level
+     - before (WNS, TNS, hold fast / slow)
+     - after the stage and finishing
+     - changes
+   * - ``rtr_port``
+     - -1.206 ns, -22.42 ns, -0.035 / -0.081 ns, 24 slew or capacitance pins
+     - -0.008 ns, -0.01 ns, +0.012 / +0.058 ns; sign-off -0.041 ns and one
+       slew and two capacitance pins
+     - 59 cells added, 23 resized, 0 DRC, 0 antenna
+   * - ``rtr_top``
+     - -1.845 ns, -276.54 ns, -0.031 / +0.079 ns
+     - -2.398 ns, -389.04 ns, -0.034 / +0.058 ns
+     - 238 cells added, 179 resized, 0 DRC, 7 antenna nets
+
+At the partition the stage closed what the first route left. At the top it
+lost 0.55 ns: the repair's gains were made on one route of the band, and
+the new route of every net came out longer on the allocator's paths, as a
+trial of the same stage on the top of 0a77407 with an earlier partition had
+shown (-1.958 ns extracted before, -2.119 ns after). Keeping the global
+routes of the nets that the repair leaves alone, as the first trials did,
+is the next step for the top; it was not run again.
