@@ -101,8 +101,10 @@ In release 1.0
 
 At the partition the stage closed what the first route left. At the top it
 lost 0.55 ns: the repair's gains were made on one route of the band, and
-the new route of every net came out longer on the allocator's paths, as a
-trial of the same stage on the top of 0a77407 with an earlier partition had
-shown (-1.958 ns extracted before, -2.119 ns after). Keeping the global
-routes of the nets that the repair leaves alone, as the first trials did,
-is the next step for the top; it was not run again.
+the new route of every net came out longer on the allocator's paths. The
+top's trials spread the same way. The first trial, which repaired on the
+global routes' estimates, gained 0.52 ns; a second on the top of 0a77407
+with the repair on the extraction went from -1.958 to -2.119 ns. Both kept
+the global routes of the nets that the repair left alone, so that alone
+does not decide it. At the top a new route moves the allocator's slack by
+about 0.5 ns either way, which is more than the repair gains.
