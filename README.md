@@ -43,11 +43,14 @@ clean clone (record: [runs/signoff_release_1_0.rst](runs/signoff_release_1_0.rst
 
 The pending items and their causes are in `signoff/pending`.
 
-Commits after 514a811 change no design or flow input of that run except
-the partition's floorplan script, which now keeps the frozen outline (the
-release's partition came out at 3,648.00 x 487.62 um against the declared
-3,667.68 x 483.84 um), and the bench, whose new overrun section brings the
-partition's own mutant draw to 26 of 30.
+Of what that run read, later commits change only the partition's floorplan
+(`flow/floorplan.tcl`, `flow/config.tcl`), which now keeps the frozen
+outline (the release's partition came out at 3,648.00 x 487.62 um against
+the declared 3,667.68 x 483.84 um); the bench, whose new overrun section
+brings the partition's own mutant draw to 26 of 30; the top's sign-off
+configuration, without the shift-mode reset crossing entry; the pending
+list; and the IR map script's colour scale. No full `make signoff` has run
+on them; the partition alone has (see above).
 
 ## RTL freeze
 
@@ -96,7 +99,22 @@ figures extracted parasitics.
 | partition sign-off | SIGNOFF PASS | release FAIL (25 pass); alone at 96bb77f OPEN (27 pass, slack and electrical open) | release; partition alone |
 | top sign-off | SIGNOFF PASS | FAIL (23 pass) | release |
 
-@@CHECKS@@
+The project's own checks on the release's final databases and netlists
+(`make signoff` runs them after both sign-off runs):
+
+| check | result |
+|---|---|
+| `make flat-timing` | FAIL: setup -2.511 ns at slow in func and mbist (shift met, +6.103 ns), hold -0.042 ns at fast in every mode |
+| `make clock-tree` | PASS: 3.865 ns through the hierarchy (limit 5.1 ns); the top's own registers take 3.32 ns, over their planned 2.0 ns share |
+| `make clock-slew` | PASS in every mode and corner |
+| `make scan-sim` | PASS: 4 chains of the partition, 21 chains of the top (23,152 registers), 0 failing |
+| `make reset-sim` | PASS at both levels |
+| `make mbist-sim` | PASS, BIST of `u_port0` busy for 1,555 clk cycles, status 0x00000001; refused starts on an enabled and a busy port |
+| `make ir` | partition 2.85 mV, top 7.62 mV on VDD at the flow's 350.7 mW ([maps](runs/rtr_top_ir_map_release_1_0.png)) |
+| `make check-grid` | PASS at both levels |
+| `make check` | PASS |
+| `make views` | PASS: both levels' views in `build/views` |
+| `make virus-report` | PASS: 393.70 mW on the final netlists (partitions 83.4 to 83.8 mW, the top's own cells 59.1 mW), SRAMs reading and writing in 0.976 to 1.000 of the cycles, data toggling 0.86 a bit a cycle, one replay a link in the window |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
 
@@ -129,9 +147,8 @@ Open, each with its cause in `signoff/pending`:
   ahead, which needs its own design review.
 - The repair after routing routes every net again, which at the top made
   setup worse (-1.845 to -2.398 ns) and left the partition a few ps short.
-  Keeping the global routes of the nets that the repair did not touch did
-  better in a trial ([runs/eco_repair.rst](runs/eco_repair.rst)) but is not
-  in the flow.
+  At the top a new route moves the allocator's slack by about 0.5 ns either
+  way, more than the repair gains ([runs/eco_repair.rst](runs/eco_repair.rst)).
 - The top's ports have no buffers, and six link endpoints miss hold by up
   to 27 ps because their nets are held from repair (no rows in the side
   margins).
