@@ -99,9 +99,12 @@ route-port: grt-port
 # repair on extracted parasitics, routed again where it changed the netlist
 eco-port: route-port
 	$(call stage,$(PORT)/eco.stamp,$(PORT)/7_route.odb flow/eco.tcl $(CONFIG) $(PORT_SDC),,\
-	  RTR_LEVEL=rtr_port RTR_OUT=$(PORT) RTR_SDC="$(PORT_SDC)" $(TIME) -o $(PORT)/logs/eco.time \
-	  $(OPENROAD) flow/eco.tcl > $(PORT)/logs/eco.log 2>&1)
-	@grep "^eco" $(PORT)/logs/eco.log
+	  for round in 1 2; do \
+	    RTR_LEVEL=rtr_port RTR_ROUND=$$round RTR_ROUNDS=2 RTR_OUT=$(PORT) RTR_SDC="$(PORT_SDC)" \
+	    $(TIME) -o $(PORT)/logs/eco_$$round.time \
+	    $(OPENROAD) flow/eco.tcl > $(PORT)/logs/eco_$$round.log 2>&1 || exit 1; \
+	  done)
+	@grep -h "^eco" $(PORT)/logs/eco_1.log $(PORT)/logs/eco_2.log
 
 finish-port: eco-port
 	$(call stage,$(PORT)/finish.stamp,$(PORT)/7_eco.odb flow/finish.tcl $(CONFIG) $(PORT_SDC),,\
@@ -239,9 +242,12 @@ route-top: grt-top
 
 eco-top: route-top
 	$(call stage,$(TOP)/eco.stamp,$(TOP)/7_route.odb $(PORT_ROUTED_VIEWS) flow/eco.tcl $(CONFIG) $(TOP_SDC),,\
-	  RTR_LEVEL=rtr_top RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" $(TIME) -o $(TOP)/logs/eco.time \
-	  $(OPENROAD) flow/eco.tcl > $(TOP)/logs/eco.log 2>&1)
-	@grep "^eco" $(TOP)/logs/eco.log
+	  for round in 1 2; do \
+	    RTR_LEVEL=rtr_top RTR_ROUND=$$round RTR_ROUNDS=2 RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" \
+	    $(TIME) -o $(TOP)/logs/eco_$$round.time \
+	    $(OPENROAD) flow/eco.tcl > $(TOP)/logs/eco_$$round.log 2>&1 || exit 1; \
+	  done)
+	@grep -h "^eco" $(TOP)/logs/eco_1.log $(TOP)/logs/eco_2.log
 
 finish-top: eco-top
 	$(call stage,$(TOP)/finish.stamp,$(TOP)/7_eco.odb $(PORT_ROUTED_VIEWS) flow/finish.tcl $(CONFIG) $(TOP_SDC),,\

@@ -5,6 +5,13 @@ set sdc_files $::env(RTR_SDC)
 set level $::env(RTR_LEVEL)
 set diode_cell sg13g2_antennanp
 
+# rounds run in sessions of their own, each on the last round's routed database
+set eco_round $::env(RTR_ROUND)
+set eco_rounds $::env(RTR_ROUNDS)
+set input [expr {$eco_round == 1 ? "7_route" : "7_eco_[expr {$eco_round - 1}]"}]
+set tag [expr {$eco_round == $eco_rounds ? "eco" : "eco_$eco_round"}]
+set output [expr {$eco_round == $eco_rounds ? "7_eco" : "7_eco_$eco_round"}]
+
 if {$level eq "rtr_port"} {
   read_kit $repair_corners
 } else {
@@ -15,7 +22,7 @@ if {$level eq "rtr_port"} {
   }
   read_kit $repair_corners [list $port_views/rtr_port.lef] $port_liberty
 }
-read_db $out/7_route.odb
+read_db $out/$input.odb
 set ::clock_tree_built 1
 read_constraints $sdc_files
 set_propagated_clock [all_clocks]
@@ -43,17 +50,17 @@ proc figures {} {
 
 # extracted parasitics over the placement's estimates, which the repairs use for the nets that they
 # change; estimates from global routes would replace the extraction on every net
-extract_corners $out/eco
+extract_corners $out/$tag
 estimate_parasitics -placement
 foreach corner $repair_corners {
-  read_spef -corner $corner $out/eco_$corner.spef
+  read_spef -corner $corner $out/${tag}_$corner.spef
 }
 lassign [figures] wns tns hold_wns hold_wns_slow violators
 set before [list $wns $tns $hold_wns $hold_wns_slow $violators]
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $out/eco_setup_paths_before.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $out/eco_drv_before.txt
-puts [format "extracted: WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns at fast, %.3f ns at slow, %d slew or capacitance violators" \
+  -fields {slew cap fanout} -digits 3 > $out/${tag}_setup_paths_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $out/${tag}_drv_before.txt
+puts [format "$tag extracted: WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns at fast, %.3f ns at slow, %d slew or capacitance violators" \
   $wns $tns $hold_wns $hold_wns_slow $violators]
 
 # The global routes of the routed database stay as they are for every net that the repair leaves
@@ -69,6 +76,48 @@ set old_status [dict create]
 foreach inst [$block getInsts] {
   dict set old_status [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# A repeater far from an SRAM drives its pins over the long wire up to them, and repair_design leaves
+# those nets alone, so each SRAM input whose slew comes near the macro's limit gets a buffer of its
+# own on the logic's side of the SRAM's keep-out.
+set sram_slew_threshold 0.5
+set sram_pin_buffer sg13g2_buf_4
+set sram_buffers 0
+if {$level eq "rtr_port"} {
+  set dbu [$block getDefUnits]
+  set middle_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set loads [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $sram_slew_threshold} {
+        dict lappend loads [$net getName] $iterm
+      }
+    }
+    dict for {net_name iterms} $loads {
+      set x 0.0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
+      }
+      set y [expr {$pin_y / double($dbu)}]
+      set y [expr {$y < $middle_y ? $y + $sram_keepout + 2.0 : $y - $sram_keepout - 2.0}]
+      insert_buffer -buffer_cell $sram_pin_buffer -net $net_name \
+        -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list $x $y] -buffer_name sram_pin_$sram_buffers
+      incr sram_buffers
+    }
+  }
+}
+puts "$tag: $sram_buffers buffers beside SRAM pins"
+
 unset_case_analysis $test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $test_ports
@@ -105,7 +154,7 @@ connect_supplies
 
 # global route of the nets that the repair changed; the incremental route prints no overflow figure, and
 # without -allow_congestion the tool's own error on congestion (GRT-0232) is what stops the stage there
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${tag}_congestion.rpt
 if {$level eq "rtr_port"} {
   odb::dbObstruction_destroy $corridor_cover
 }
@@ -121,10 +170,10 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   incr cleared
 }
-puts "eco: $cleared nets to route again"
-puts "eco: $added cells added, $changed resized"
+puts "$tag: $cleared nets to route again"
+puts "$tag: $added cells added, $changed resized"
 
-set route_args [list -output_drc $out/eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $out/${tag}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
@@ -134,24 +183,25 @@ while {[check_antennas] > 0 && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
-set antennas [check_antennas -report_file $out/eco_antennas.txt]
+set antennas [check_antennas -report_file $out/${tag}_antennas.txt]
 set violations 0
-if {[file exists $out/eco_drc.rpt]} {
-  set channel [open $out/eco_drc.rpt]
+if {[file exists $out/${tag}_drc.rpt]} {
+  set channel [open $out/${tag}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
 check_supply_pins
-write_db $out/7_eco.odb
+write_db $out/$output.odb
 set corridor 0
 if {$level eq "rtr_port"} {
   set corridor [corridor_metal4]
 }
 
-set figures [open $out/eco_figures.txt w]
+set figures [open $out/${tag}_figures.txt w]
 foreach key {setup_wns_ns setup_tns_ns hold_wns_fast_ns hold_wns_slow_ns drv_violators} value $before {
   puts $figures "before_$key $value"
 }
+puts $figures "sram_pin_buffers $sram_buffers"
 puts $figures "cells_added $added"
 puts $figures "cells_resized $changed"
 puts $figures "global_route incremental, no overflow figure"
@@ -161,7 +211,7 @@ puts $figures "antenna_nets $antennas"
 puts $figures "antenna_rounds $rounds"
 puts $figures "corridor_metal4_shapes $corridor"
 close $figures
-puts "eco route: $violations violations, $antennas antenna nets after $rounds repair rounds"
+puts "$tag route: $violations violations, $antennas antenna nets after $rounds repair rounds"
 if {$corridor > 0} {
   utl::error FLW 87 "$corridor routed shapes on $corridor_layer inside the corridor"
 }
