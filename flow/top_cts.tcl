@@ -114,9 +114,18 @@ foreach iterm $port_pins {
 # meet the partitions' registers. The clock gates get a root of their own: as sinks of the registers'
 # tree, the registers behind them came 0.76 ns after the rest, since the builder does not balance
 # through a gate.
+# The allocator's registers, its grant and charge registers, its reset register and the local ports'
+# two registers that take its grant hang on a third root, clocked alloc_offset later than the rest.
+# The switch requests leave the partitions about 3.8 ns after their clock pins and cross the whole
+# one-cycle decision to these registers, while the paths that these registers start had more than
+# 1.1 ns to spare on the routed top of release 1.1.
+set alloc_offset 1.0
+set alloc_pattern {^(u_alloc\.|gnt_valid|gnt_vc|grant_valid|grant_source|grant_vc|chg_valid|chg_vc|chg_len|reset_q\[4\]|u_eject\.charge_valid\$|u_inject\.grant\$)}
 set register_net [add_buffer clock_registers sg13g2_buf_16 $trunk_net $center_x $band_middle]
 set gate_net [add_buffer clock_gates sg13g2_buf_16 $trunk_net $center_x $band_middle]
+set alloc_net [add_buffer clock_alloc sg13g2_buf_16 $trunk_net $center_x $band_middle]
 set gated_registers [dict create]
+set alloc_registers [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && ![string match clock_trunk_* [$inst getName]]} {
@@ -128,17 +137,21 @@ foreach iterm [$clock_net getITerms] {
           dict set gated_registers [[$sink getInst] getName] 1
         }
       }
+    } elseif {[regexp $alloc_pattern [$inst getName]]} {
+      $iterm connect $alloc_net
+      dict set alloc_registers [$inst getName] 1
     } else {
       $iterm connect $register_net
     }
   }
 }
+puts "allocator root: [dict size $alloc_registers] registers"
 detailed_placement
 
 # tree: Liberty's fanout limit of 8 binds every level; the builder gets the registers' nets alone, so
 # that it leaves the trunk as drawn, and without insertion delays, which would set the clock gates on
 # a tree of their own and balance it with delay buffers
-set tree_nets [list clock_registers clock_gates [[[$block findBTerm pclk] getNet] getName]]
+set tree_nets [list clock_registers clock_gates clock_alloc [[[$block findBTerm pclk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -166,8 +179,15 @@ proc top_latencies {{group all}} {
     if {[get_property $cell ref_name] eq "rtr_port"} {
       continue
     }
-    set gated [dict exists $::gated_registers [[sta::sta_to_db_inst $cell] getName]]
-    if {$group eq "all" || ($group eq "gated") == $gated} {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $::gated_registers $name]} {
+      set kind gated
+    } elseif {[dict exists $::alloc_registers $name]} {
+      set kind alloc
+    } else {
+      set kind ungated
+    }
+    if {$group eq "all" || $group eq $kind} {
       lappend latencies [get_property $pin arrival_max_rise]
     }
   }
@@ -175,13 +195,14 @@ proc top_latencies {{group all}} {
 }
 set port_arrivals [lmap iterm $port_pins {pin_arrival [$iterm getInst] clk}]
 set target [expr {[mean $port_arrivals] + $port_latency}]
-puts [format "tree built: registers' mean %.3f ns, behind the gates %.3f ns, partition pins %s ns, partition insertion %.3f ns" \
-  [mean [top_latencies ungated]] [mean [top_latencies gated]] [join [lmap value $port_arrivals {format %.3f $value}]] $port_latency]
+puts [format "tree built: registers' mean %.3f ns, behind the gates %.3f ns, allocator %.3f ns, partition pins %s ns, partition insertion %.3f ns" \
+  [mean [top_latencies ungated]] [mean [top_latencies gated]] [mean [top_latencies alloc]] \
+  [join [lmap value $port_arrivals {format %.3f $value}]] $port_latency]
 
 set chain 0
-foreach root_name {clock_registers_buffer clock_gates_buffer} group {ungated gated} {
+foreach root_name {clock_registers_buffer clock_gates_buffer clock_alloc_buffer} group {ungated gated alloc} offset [list 0.0 0.0 $alloc_offset] {
   set root [$block findInst $root_name]
-  set error [expr {[mean [top_latencies $group]] - $target}]
+  set error [expr {[mean [top_latencies $group]] - $target - $offset}]
   foreach {master step} {sg13g2_dlygate4sd3_1 0.55 sg13g2_buf_4 0.1} {
     while {$error < -$step / 2.0} {
       set input_net [[$root findITerm A] getNet]
@@ -190,7 +211,7 @@ foreach root_name {clock_registers_buffer clock_gates_buffer} group {ungated gat
       set chain_net [add_buffer clock_delay_$chain $master $input_net [um $x] [um $y]]
       [$root findITerm A] connect $chain_net
       estimate_parasitics -placement
-      set next_error [expr {[mean [top_latencies $group]] - $target}]
+      set next_error [expr {[mean [top_latencies $group]] - $target - $offset}]
       if {abs($next_error) > abs($error)} {
         [$root findITerm A] disconnect
         [$root findITerm A] connect $input_net
@@ -207,6 +228,52 @@ foreach root_name {clock_registers_buffer clock_gates_buffer} group {ungated gat
 }
 set error [expr {[mean [top_latencies]] - $target}]
 puts [format "delay chain: %d cells, registers %.3f ns from the partitions' mean" $chain $error]
+
+# The partitions' outputs leave through buf_2 cells, and a switch request of u_port0 or u_port3 crosses
+# a corridor before it reaches the band, so that one net carried 384 fF and slewed 1.2 ns on the routed
+# top. Each output net into the band longer than partition_net_span gets a buf_8 on the band's edge at
+# its pin's x, where the corridor ends or the pin stands.
+set partition_net_span 400.0
+set band_inset 4.0
+set pin_buffers 0
+foreach name {u_port0 u_port1 u_port2 u_port3} {
+  set inst [$block findInst $name]
+  set upper [expr {[um [[$inst getBBox] yMin]] >= $band_y1}]
+  set buffer_y [expr {$upper ? $band_y1 - $band_inset : $band_y0 + $band_inset}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x0 $pin_x
+    set x1 $pin_x
+    set y0 $pin_y
+    set y1 $pin_y
+    set inside 1
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {[um $y] < $band_y0 || [um $y] > $band_y1} {
+        set inside 0
+      }
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+    if {!$inside || [um [expr {$x1 - $x0 + $y1 - $y0}]] <= $partition_net_span} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list [um $pin_x] $buffer_y] \
+      -buffer_name partition_pin_$pin_buffers
+    incr pin_buffers
+  }
+}
+puts "partition outputs: $pin_buffers buffers at the band's edges"
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -258,6 +325,8 @@ puts $figures "skew_ns [format %.3f $skew]"
 puts $figures "partition_pin_latency_ns [join [lmap value $port_arrivals {format %.3f $value}]]"
 puts $figures "partition_insertion_ns [format %.3f $port_latency]"
 puts $figures "balance_ns [format %.3f $balance]"
+puts $figures "allocator_mean_latency_ns [format %.3f [mean [top_latencies alloc]]]"
+puts $figures "other_mean_latency_ns [format %.3f [mean [concat [top_latencies ungated] [top_latencies gated]]]]"
 puts $figures "delay_chain $chain"
 puts $figures "setup_wns_ns [format %.3f $wns]"
 puts $figures "setup_tns_ns [format %.3f $tns]"
