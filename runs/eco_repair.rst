@@ -177,3 +177,45 @@ the next step is a buffer placed beside each such SRAM pin
 (``insert_buffer -load_pins``) ahead of the route. Neither the second
 round nor that buffer is in the flow yet, and the sign-off was not run on
 the second round's database.
+
+Rounds and SRAM pin buffers
+---------------------------
+
+The stage now runs in rounds, each an OpenROAD session of its own on the
+last round's routed database (``7_eco_1.odb``, then ``7_eco.odb``), two at
+each level. Ahead of the repair, each SRAM input whose extracted slew at
+the slow corner passes 0.5 ns (84% of the macro's 0.595 ns) gets a
+``buf_4`` of its own for the pins of that SRAM on that net, placed on the
+logic's side of the SRAM's 40 um keep-out, and only the new and resized
+cells are legalized. A first trial placed the buffers before the cells'
+old status was taken, so they were locked with the rest and the check
+failed (``DPL-0006 Site aligned check failed (9)``).
+
+The routed partition of release 1.1 (same inputs to detailed routing) went
+through both rounds on 8 threads (41 min each) in the working build at
+cad56b9's flow, and the run of ``make signoff`` at a94ac7e took the same
+stages by their content hashes::
+
+   eco_1 extracted: WNS -0.820 ns, TNS -6.45 ns, hold WNS 0.007 ns at fast, 0.072 ns at slow, 11 slew or capacitance violators
+   eco_1: 9 buffers beside SRAM pins
+   eco_1: 122 cells added, 17 resized
+   eco extracted: WNS -0.010 ns, TNS -0.01 ns, hold WNS 0.016 ns at fast, 0.147 ns at slow, 0 slew or capacitance violators
+   eco: 0 buffers beside SRAM pins
+   eco: 19 cells added, 2 resized
+   final: WNS 0.079 ns, TNS 0.00 ns, hold WNS 0.006 ns at fast, 0.074 ns at slow, insertion 2.645 ns, skew 0.557 ns (extracted), 0 antenna nets
+
+Both rounds routed with no violation and no antenna net. The nine SRAM
+inputs over 0.5 ns before the first round were ``u_retry_lo``'s
+``A_ADDR[0]``, ``[1]``, ``[3]``, ``[7]``, ``A_MEN`` and ``A_WEN`` (one
+net), ``B_ADDR[0]``, and ``u_ibuf_lo``'s ``A_ADDR[2]`` and
+``B_BIST_ADDR[3]``, each driven by a repeater 280 to 330 um away.
+
+The SRAMs' pins face the logic above the upper pair and below the lower
+pair, away from the partition's middle. The first form of the step put
+each buffer toward the partition's middle, inside the SRAM, and the
+legalizer moved it out of the keep-out to the logic's side, 44 to 55 um
+from its pin. The step now takes the side from the SRAM's own outline. On
+the same routed database, in a session that stopped after legalization,
+the nine buffers started at 42 um from their pins on the logic's side
+(y = 425.43 um and 60.19 um) and were legalized to the same places as in
+the run above; the stage was not run again with this form.
