@@ -114,13 +114,13 @@ foreach iterm $port_pins {
 # meet the partitions' registers. The clock gates get a root of their own: as sinks of the registers'
 # tree, the registers behind them came 0.76 ns after the rest, since the builder does not balance
 # through a gate.
-# The allocator's registers, its grant and charge registers, its reset register and the local ports'
-# two registers that take its grant hang on a third root, clocked alloc_offset later than the rest.
-# The switch requests leave the partitions about 3.8 ns after their clock pins and cross the whole
-# one-cycle decision to these registers, while the paths that these registers start had more than
-# 1.1 ns to spare on the routed top of release 1.1.
+# The allocator's registers, its grant and charge registers and the local ports' two registers that
+# take its grant hang on a third root, clocked alloc_offset later than the rest. The switch requests
+# leave the partitions about 3.8 ns after their clock pins and cross the whole one-cycle decision to
+# these registers, while the paths that these registers start had more than 1.1 ns to spare on the
+# routed top of release 1.1.
 set alloc_offset 1.0
-set alloc_pattern {^(u_alloc\.|gnt_valid|gnt_vc|grant_valid|grant_source|grant_vc|chg_valid|chg_vc|chg_len|reset_q\[4\]|u_eject\.charge_valid\$|u_inject\.grant\$)}
+set alloc_pattern {^(u_alloc\.|gnt_valid|gnt_vc|grant_valid|grant_source|grant_vc|chg_valid|chg_vc|chg_len|u_eject\.charge_valid\$|u_inject\.grant\$)}
 set register_net [add_buffer clock_registers sg13g2_buf_16 $trunk_net $center_x $band_middle]
 set gate_net [add_buffer clock_gates sg13g2_buf_16 $trunk_net $center_x $band_middle]
 set alloc_net [add_buffer clock_alloc sg13g2_buf_16 $trunk_net $center_x $band_middle]

@@ -96,6 +96,101 @@ against +0.069 ns without it, with the allocator's internal path from
 ``single_q[3]`` to ``g_room_reg[1].g_vc[1].hit`` at 8.0 ns of logic and
 buffers in the crowded region. The region was taken out of the flow.
 
+Useful skew on the allocator
+----------------------------
+
+On the routed top of release 1.1 (sign-off's extraction, slow corner) the
+allocator's registers missed setup from the partitions by up to 1.223 ns,
+while every path that they start into the rest of the top, the partitions
+and the ports had 1.167 ns or more to spare, and their own loop met. With
+the clock gates' root in place, the allocator's paths into other registers
+no longer miss (4.72 ns to spare against -0.54 ns at 0a77407), so the
+allocator alone can take a later clock. Its 556 registers (``u_alloc``,
+the grant and charge registers, and ``u_inject.grant`` and
+``u_eject.charge_valid``, which take the grant) now hang on a third root
+at the band's center, whose delay chain sets their mean arrival
+``alloc_offset`` = 1.0 ns after the partitions' registers
+(``flow/top_cts.tcl``). The allocator's reset register ``reset_q[4]``
+stays on the registers' root, so its removal checks into the group lose
+the offset and are mended by hold repair (a ``dlygate4sd3_1`` on the
+reset net and +0.026 ns on the routed trial). The script of the release
+run also named ``reset_q[4]`` in the group's pattern, which never matched,
+because the database escapes the brackets in that name. The mean over all the top's
+registers, from which the link budgets count, moves by about 0.19 ns. The
+rest of the top's registers stay at the partitions' mean.
+
+The trials ran on the top's placement of release 1.1 with the partition
+views of that release, 4 threads, in scratch builds:
+
+.. list-table:: Top setup at the slow corner (WNS, TNS)
+   :header-rows: 1
+
+   * - flow
+     - after the tree
+     - global route
+     - routed, extracted
+     - after eco and finishing
+   * - release 1.1
+     - -0.461 ns, -46.92 ns
+     - -1.433 ns, -292.76 ns
+     - -1.229 ns, -196.63 ns
+     - -1.223 ns, -216.83 ns
+   * - allocator root, 1.0 ns
+     - -0.069 ns, -0.34 ns
+     - -0.505 ns, -76.73 ns
+     - -0.833 ns, -27.78 ns
+     - -0.583 ns, -0.76 ns (one eco round)
+   * - allocator root, 1.3 ns
+     - +0.017 ns, 0.00 ns
+     - -0.525 ns, -61.22 ns
+     - not run
+     - not run
+   * - allocator root, 1.0 ns, partition output buffers
+     - +0.014 ns, 0.00 ns
+     - in the release run
+     - in the release run
+     - in the release run
+
+The chain came out 0.14 ns over its target at 1.0 ns (four delay cells),
+so the allocator arrived 4.39 to 4.41 ns after ``clk`` on the routed
+trial, against 3.12 to 3.38 ns for the other registers; its own spread was
+17 ps. At 1.3 ns the global route's worst path lay inside the allocator
+(``single_q[4]`` to ``second``), which no offset of the whole group can
+help, so the offset stayed at 1.0 ns. On the routed trial with 1.0 ns,
+read by endpoint class before the eco stage:
+
+.. list-table:: Routed trial, allocator root at 1.0 ns, worst setup by class
+   :header-rows: 1
+
+   * - from
+     - to
+     - worst (ns)
+     - endpoints under 0
+   * - partition outputs
+     - allocator group
+     - -0.833
+     - 179
+   * - allocator group
+     - allocator group
+     - -0.502
+     - 8
+   * - allocator group
+     - other registers
+     - +0.191
+     - 0
+
+The worst path left ``u_port3/sw_req_len[3]``, whose net carried 384 fF
+from the partition's ``buf_2`` through ``u_port2``'s corridor into the
+band (slew 1.214 ns, 3.778 ns from the partition's clock pin). The
+partitions' outputs into the band with nets over 400 um (565 of them)
+therefore get a ``buf_8`` on the band's edge at their pin's x, where the
+corridor ends or the pin stands, after the tree. After finishing, the trial's worst
+endpoint was ``u_alloc.charge_amount_q[3]``, from ``single_q[2]`` through
+a ``nand4_1`` on 75 fF (slew 1.36 ns, setup time 0.645 ns), and five
+more endpoints missed by 65 ps or less. Its fast-corner hold came to
+0.000 ns, from ``inject_req_len[2]`` into ``u_alloc.hungry_len_q[34]``.
+The flow now runs two eco rounds at the top as at the partition.
+
 What remains
 ------------
 
