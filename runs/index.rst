@@ -351,3 +351,30 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0, 0
      - 0, 0
      - 650,190 (partition), 556,710 (top)
+   * - two eco rounds with SRAM pin buffers on the routed partition of release 1.1, working build, 8 threads (``eco_repair.rst``)
+     - cad56b9
+     - eco (two rounds), finishing, views
+     - +0.079 (flow, extracted)
+     - 0.00
+     - +0.006
+     - 0
+     - 0
+     - 
+   * - allocator root 1.0 ns late on the top's placement of release 1.1, scratch build, 4 threads, one eco round (``rtr_top_allocator_loop.rst``)
+     - 0873c40 without the partition output buffers
+     - finishing
+     - -0.069 (tree), -0.505 (global route), -0.583 (final, extracted)
+     - -0.76
+     - 0.000
+     - 0
+     - 0
+     - 
+   * - allocator root 1.3 ns late, same placement, scratch build, 4 threads (``rtr_top_allocator_loop.rst``)
+     - 0873c40 without the partition output buffers, offset 1.3
+     - global route
+     - +0.017 (tree), -0.525 (global route)
+     - -61.22
+     - -0.029
+     - 0
+     - 
+     - 
