@@ -567,10 +567,17 @@ signoff: views-port
 	port_signoff="signoff run signoff/rtr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rtr_port"; \
 	{ $$port_signoff > $(BUILD)/signoff_port.log 2>&1; echo $$? > $(BUILD)/signoff_port.status; } & \
 	run $(MAKE) --no-print-directory views-top; \
+	top_built=$$((failed == 0)); \
 	wait; \
 	echo "== $$port_signoff" | tee -a $(SIGNOFF_LOG); \
 	tee -a $(SIGNOFF_LOG) < $(BUILD)/signoff_port.log; \
 	if [ "$$(cat $(BUILD)/signoff_port.status)" != 0 ]; then failed=$$((failed + 1)); echo "== failed: $$port_signoff" | tee -a $(SIGNOFF_LOG); fi; \
+	if [ $$top_built = 0 ]; then \
+	  echo "== skipped: the top's sign-off and every check on the final databases, since the top was not built" | tee -a $(SIGNOFF_LOG); \
+	  grep -E "^(SIGNOFF|== failed|== skipped)" $(SIGNOFF_LOG); \
+	  echo "signoff: $$failed steps failed"; \
+	  exit 1; \
+	fi; \
 	checks() { \
 	  check_failed=0; \
 	  for target in scan-sim reset-sim mbist-sim \

@@ -228,52 +228,6 @@ foreach root_name {clock_registers_buffer clock_gates_buffer clock_alloc_buffer}
 }
 set error [expr {[mean [top_latencies]] - $target}]
 puts [format "delay chain: %d cells, registers %.3f ns from the partitions' mean" $chain $error]
-
-# The partitions' outputs leave through buf_2 cells, and a switch request of u_port0 or u_port3 crosses
-# a corridor before it reaches the band, so that one net carried 384 fF and slewed 1.2 ns on the routed
-# top. Each output net into the band longer than partition_net_span gets a buf_8 on the band's edge at
-# its pin's x, where the corridor ends or the pin stands.
-set partition_net_span 400.0
-set band_inset 4.0
-set pin_buffers 0
-foreach name {u_port0 u_port1 u_port2 u_port3} {
-  set inst [$block findInst $name]
-  set upper [expr {[um [[$inst getBBox] yMin]] >= $band_y1}]
-  set buffer_y [expr {$upper ? $band_y1 - $band_inset : $band_y0 + $band_inset}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x0 $pin_x
-    set x1 $pin_x
-    set y0 $pin_y
-    set y1 $pin_y
-    set inside 1
-    foreach load [$net getITerms] {
-      if {$load eq $iterm} {
-        continue
-      }
-      lassign [$load getAvgXY] found x y
-      if {[um $y] < $band_y0 || [um $y] > $band_y1} {
-        set inside 0
-      }
-      set x0 [expr {min($x0, $x)}]
-      set x1 [expr {max($x1, $x)}]
-      set y0 [expr {min($y0, $y)}]
-      set y1 [expr {max($y1, $y)}]
-    }
-    if {!$inside || [um [expr {$x1 - $x0 + $y1 - $y0}]] <= $partition_net_span} {
-      continue
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list [um $pin_x] $buffer_y] \
-      -buffer_name partition_pin_$pin_buffers
-    incr pin_buffers
-  }
-}
-puts "partition outputs: $pin_buffers buffers at the band's edges"
-
 detailed_placement
 check_placement
 estimate_parasitics -placement
