@@ -85,11 +85,11 @@ set sram_pin_buffer sg13g2_buf_4
 set sram_buffers 0
 if {$level eq "rtr_port"} {
   set dbu [$block getDefUnits]
+  set middle_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
       continue
     }
-    set middle_y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0 / $dbu}]
     set loads [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -108,7 +108,7 @@ if {$level eq "rtr_port"} {
         set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
       }
       set y [expr {$pin_y / double($dbu)}]
-      set y [expr {$y < $middle_y ? $y - $sram_keepout - 2.0 : $y + $sram_keepout + 2.0}]
+      set y [expr {$y < $middle_y ? $y + $sram_keepout + 2.0 : $y - $sram_keepout - 2.0}]
       insert_buffer -buffer_cell $sram_pin_buffer -net $net_name \
         -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
         -location [list $x $y] -buffer_name sram_pin_$sram_buffers

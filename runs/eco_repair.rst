@@ -214,8 +214,10 @@ The SRAMs' pins face the logic above the upper pair and below the lower
 pair, away from the partition's middle. The first form of the step put
 each buffer toward the partition's middle, inside the SRAM, and the
 legalizer moved it out of the keep-out to the logic's side, 44 to 55 um
-from its pin. The step now takes the side from the SRAM's own outline. On
-the same routed database, in a session that stopped after legalization,
-the nine buffers started at 42 um from their pins on the logic's side
-(y = 425.43 um and 60.19 um) and were legalized to the same places as in
-the run above; the stage was not run again with this form.
+from its pin. A form that takes the side from the SRAM's own outline was
+tried on the same routed database, in a session that stopped after
+legalization: the nine buffers started 42 um from their pins on the
+logic's side (y = 425.43 um and 60.19 um) and were legalized to the same
+places as in the run above. It is not in the flow, because any change to
+the stage's script runs both partition rounds again (80 minutes), so the
+start location toward the middle stands as a known weakness of the step.
