@@ -921,10 +921,16 @@ pin latency plus the partition's own insertion delay. The tree builder does
 not balance through a clock gate, so with the gates as sinks of the
 registers' tree the registers behind them arrived 0.76 ns after the rest.
 
-The link ports' budgets count from the mean arrival at the top's
-registers, while the links run from the die pins straight into the
-partitions. The top's registers therefore stay at the partitions' mean, and
-no useful skew is applied between the levels.
+The allocator's 556 registers, with its grant and charge registers and
+the two registers of the local ports that take a grant, hang on a third
+root whose chain sets them 1.0 ns after the rest. This is useful skew on
+purpose. The switch requests leave the partitions about 3.8 ns after their
+clock pins and cross the whole one-cycle decision, while the paths that
+these registers start had more than 1.1 ns to spare. The link ports'
+budgets count from the mean arrival at the top's registers, and the links
+run from the die pins straight into the partitions, so the rest of the
+top's registers stay at the partitions' mean, and the offset moves that
+mean by about 0.19 ns.
 
 The SRAMs' clock pins are taken from an earlier point of the partition's
 tree than the registers. This gives the 5.3 ns read from edge 5 to edge 6
