@@ -378,3 +378,21 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0
      - 
      - 
+   * - ``make signoff`` on a clean clone with the top's partition output buffers (``signoff_release_1_2.rst``)
+     - a94ac7e
+     - partition sign-off (PASS); the top's global route
+     - +0.092 (partition, sign-off)
+     - 
+     - +0.006 (partition)
+     - 0, 14 (top)
+     - 
+     - 
+   * - release 1.2: ``make signoff`` on a clean clone, the allocator's root 1.0 ns late, two eco rounds at each level (``signoff_release_1_2.rst``)
+     - d957751
+     - GDS, views, sign-off (partition PASS, top FAIL on port skew), flat timing, clock tree and slew, gate simulations, drop, power virus
+     - +0.079 (partition, flow), +0.092 (partition, sign-off), -0.378 (top), -0.422 (flat), extracted
+     - 0.00, -27.61
+     - +0.006 (partition), +0.046 (top), -0.017 (flat, fast)
+     - 0, 0
+     - 0, 0
+     - 650,736 (partition), 553,031 (top)

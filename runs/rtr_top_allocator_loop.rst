@@ -147,9 +147,15 @@ views of that release, 4 threads, in scratch builds:
      - not run
    * - allocator root, 1.0 ns, partition output buffers
      - +0.014 ns, 0.00 ns
-     - in the release run
-     - in the release run
-     - in the release run
+     - 14 overflows (run at a94ac7e)
+     - not run
+     - not run
+   * - release 1.2 (d957751): allocator root, 1.0 ns, two eco rounds,
+       the partition of two eco rounds
+     - -0.059 ns, -0.24 ns
+     - -0.542 ns, -91.95 ns
+     - -0.839 ns, -50.77 ns
+     - -0.378 ns, -27.61 ns (sign-off -0.378 ns on 178 endpoints)
 
 The chain came out 0.14 ns over its target at 1.0 ns (four delay cells),
 so the allocator arrived 4.39 to 4.41 ns after ``clk`` on the routed
@@ -191,11 +197,30 @@ more endpoints missed by 65 ps or less. Its fast-corner hold came to
 0.000 ns, from ``inject_req_len[2]`` into ``u_alloc.hungry_len_q[34]``.
 The flow now runs two eco rounds at the top as at the partition.
 
+The buffers on the partitions' outputs were taken out again: in the first
+run of release 1.2 they stood in a column of the band at x = 1,750 um, and
+the global route left 14 overflows there. In release 1.2 every one of the
+178 endpoints that miss setup lies inside the allocator group, from the
+registered one-flit charge (``single_q``) through the decision back into
+the allocator's state (``charge_amount_q``, ``lane_target_q``, the
+arbiters' ``last`` registers); the paths from the partitions into the
+group and from the group into the rest of the top met. ``single_q`` itself
+misses by 0.116 ns at its input and by 0.378 ns on the paths it starts, so
+a skew inside the group would only move the miss around that loop.
+
+The allocator's offset also moved two scan chain ends: the chains of scan
+bits 18 and 19 start at ``u_alloc.g_claim_pick[4].u_arb.last[2]`` and end
+at ``last[1]``, and the sign-off's port skew counts them at 1.061 ns from
+the mean arrival against 0.5 ns at the slow corner (0.656 ns at the
+typical), in ``func`` and ``mbist``. The stitching, which orders the
+registers by name, must keep the allocator group off the chains' ends.
+
 What remains
 ------------
 
 The decision itself is about 30 cells deep, and at the band's density its
-cells cannot stay within a few hundred um of each other. What remains is the
+cells cannot stay within a few hundred um of each other. With the requests'
+late arrival taken up by the allocator's root, what remains is the
 allocator's logic depth: work that can be done a cycle ahead from
 registered credits, room and grants, leaving only the arbitration in the
 decision cycle. That is a change of the request and grant timing inside the
