@@ -1237,8 +1237,9 @@ top), and the limits at this load are 9.0 mV and 15 mV.
 
 Release 1.1, whose side margins carry TopMetal1 pairs, reads 3.40 / 3.53 mV
 (VDD / VSS) in the partition at 105.4 mW and 9.34 / 10.04 mV in the top at
-496.0 mW, at the band's edges under the corridor's column
-(``runs/rtr_top_ir.rst``).
+496.0 mW, and release 1.2 reads 3.42 / 3.52 mV at 105.5 mW and
+10.31 / 10.05 mV at 497.4 mW, at the band's edges under the corridor's
+column (``runs/rtr_top_ir.rst``).
 
 In release 1.0 the worst partition cell sees at most 8.6 mV on VDD and
 9.3 mV on VSS, counting the top's drop at the partition's supply pins,

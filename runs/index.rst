@@ -389,7 +389,7 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
    * - release 1.2: ``make signoff`` on a clean clone, the allocator's root 1.0 ns late, two eco rounds at each level (``signoff_release_1_2.rst``)
      - d957751
-     - GDS, views, sign-off (partition PASS, top FAIL on port skew), flat timing, clock tree and slew, gate simulations, drop, power virus
+     - GDS, views, sign-off (partition PASS, top FAIL on port skew, OPEN when run again with its pending row), flat timing, clock tree and slew, gate simulations, drop, power virus, drop at 1.25 times the virus
      - +0.079 (partition, flow), +0.092 (partition, sign-off), -0.378 (top), -0.422 (flat), extracted
      - 0.00, -27.61
      - +0.006 (partition), +0.046 (top), -0.017 (flat, fast)

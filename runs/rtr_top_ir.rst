@@ -529,6 +529,31 @@ stay below 5 mV. The maps use the same colour scales as above.
 
    ``rtr_top``, release 1.1, 1.25 times the virus (496.0 mW).
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 (``make signoff`` at d957751) was solved the same way on its
+own final files and power virus activity, in its build folder, with ``make
+ir-virus`` and then ``make ir-virus IR_VIRUS_LABEL=" (release 1.2, 1.25 x
+power virus)"``, which only drew the maps again:
+
+::
+
+   rtr_port 1.2:  105.5 mW, VDD 3.42 mV at sw_rd_data[51] (820.4, 45.9), VSS 3.52 mV at clkload32 (3115.0, 56.3)
+   rtr_top 1.2:   497.4 mW (1.25 x 397.9 mW), VDD 10.31 mV at wire19619 (1945.4, 1569.2), VSS 10.05 mV at wire19622 (1960.8, 1572.8)
+
+Both meet their limits at this load (9.0 and 15 mV). The top's worst cells
+are at the band's north edge under the corridor's column, as in release
+1.1.
+
+.. figure:: rtr_port_ir_1p25_virus_release_1_2.png
+
+   ``rtr_port``, release 1.2, 1.25 times the virus (105.5 mW).
+
+.. figure:: rtr_top_ir_1p25_virus_release_1_2.png
+
+   ``rtr_top``, release 1.2, 1.25 times the virus (497.4 mW).
+
 Runs
 ~~~~
 

@@ -1,30 +1,30 @@
 name,figure,value
 rtr_port,bench_port_flits_per_cycle,0.9997
 rtr_port,bench_transit_cycles,9
-rtr_port,cell_area_um2,650187
+rtr_port,cell_area_um2,650736
 rtr_port,core_area_um2,1.74227e+06
 rtr_port,die_area_um2,1.77457e+06
 rtr_port,excepted_endpoints,0
 rtr_port,exceptions,7
-rtr_port,hold_slack_ns,0.003929
+rtr_port,hold_slack_ns,0.005805
 rtr_port,period_ns,7.41
-rtr_port,power_mw,85.9084
-rtr_port,setup_slack_ns,-0.025515
+rtr_port,power_mw,85.9688
+rtr_port,setup_slack_ns,0.091975
 rtr_port,synth_cells,21749
 rtr_port,timed_endpoints,35226
-rtr_port,wire_length_um,2.7343e+06
+rtr_port,wire_length_um,2.73549e+06
 rtr_top,bench_port_flits_per_cycle,0.9997
 rtr_top,bench_transit_cycles,9
-rtr_top,cell_area_um2,556711
+rtr_top,cell_area_um2,553031
 rtr_top,core_area_um2,9.32998e+06
 rtr_top,die_area_um2,9.78178e+06
 rtr_top,excepted_endpoints,368
 rtr_top,exceptions,13
-rtr_top,hold_slack_ns,0.057568
+rtr_top,hold_slack_ns,0.045888
 rtr_top,max_delays_ns,7.41
 rtr_top,period_ns,7.41
-rtr_top,power_mw,405.181
-rtr_top,setup_slack_ns,-1.22306
+rtr_top,power_mw,406.166
+rtr_top,setup_slack_ns,-0.378246
 rtr_top,synth_cells,27869
 rtr_top,timed_endpoints,28035
-rtr_top,wire_length_um,3.52145e+06
+rtr_top,wire_length_um,3.51039e+06

@@ -101,7 +101,15 @@ Sign-off
 
 The port skew had no pending row when the top's sign-off started; the row
 was committed during the run (fee88b6), and the top's sign-off was run
-once more on the same databases with it (below). The top's drop passed at
+once more on the same databases with it, ``signoff run
+signoff/rtr_top.toml -j 6 --record`` into a folder of its own, from 20:55
+to 21:27::
+
+   SIGNOFF OPEN rtr_top (not signed off): 27 passed; open: slack, clocks, goals; not applicable: frozen, rebuilt, faults, record
+
+Its figures are those of the first (setup -0.378 ns, hold +0.046 ns,
+8.33 mV), and ``runs/signoff.csv`` holds the two levels' figures of the
+release run and this one. The top's drop passed at
 8.33 mV on VDD (``wire19619``, 1,945.4, 1,569.2 um) and 8.13 mV on VSS,
 at 406.17 mW; drc, lvs, antenna, electrical and levels passed.
 
@@ -136,4 +144,10 @@ at 406.17 mW; drc, lvs, antenna, electrical and levels passed.
      - 397.90 mW (partitions 84.0 to 84.4 mW, the top's own cells
        61.0 mW)
 
-``make ir-virus`` was not run on this release.
+After the run, on the same build, ``make ir-virus`` read 3.42 / 3.52 mV
+(VDD / VSS) in the partition at 105.5 mW and 10.31 / 10.05 mV in the top
+at 497.4 mW, 1.25 times the power virus (``rtr_top_ir.rst``), and ``make
+mbist-sim MBIST_ARGS="--break-sram 5"`` into a folder of its own, with bit
+5 of ``u_ibuf_hi``'s ``A_BIST_DIN`` tied to 0 in the partition's netlist
+(so in all four ports), read
+``BIST_STATUS`` 0x000000ff and failed, as it must.
