@@ -43,6 +43,9 @@ if {$flops(pclk) > $length} {
   utl::error FLW 50 "the APB chain of $flops(pclk) flops would exceed $length"
 }
 
+# registers on the allocator's late clock root
+set ::late_pattern {^(u_alloc\.|gnt_valid|gnt_vc|grant_valid|grant_source|grant_vc|chg_valid|chg_vc|chg_len|u_eject\.charge_valid\$|u_inject\.grant\$)}
+
 set core [$block getCoreArea]
 set index 0
 foreach name [lsort -dictionary $registers] {
@@ -93,11 +96,54 @@ foreach chain [[$block getDft] getScanChains] {
     set order [lreverse $order]
   }
 
-  # No chain may end on a synchronizer's first stage, so the chain's last other register moves to its
-  # end, and the chain's output and its record move with it.
-  if {[string match *sync_stage1* [$last getName]]} {
+  # The allocator's registers are clocked 1.0 ns after the rest (top_cts.tcl), and the port budgets
+  # count from the mean arrival, so no chain may start or end on one: the chain's first other register
+  # moves to its head, and the scan input and the chain's record move with it.
+  if {[regexp $::late_pattern [$first getName]]} {
+    set index 0
+    while {[incr index] < [llength $order] - 1 && [regexp $::late_pattern [[lindex $order $index] getName]]} {}
+    if {$index >= [llength $order] - 1} {
+      utl::error FLW 57 "a scan chain holds only registers of the allocator's clock"
+    }
+    set moved [lindex $order $index]
+    set into_moved [[$moved findITerm SCD] getNet]
+    set successor [lindex $order [expr {$index + 1}]]
+    set scan_input [[$first findITerm SCD] getNet]
+    [$successor findITerm SCD] disconnect
+    [$successor findITerm SCD] connect $into_moved
+    [$moved findITerm SCD] disconnect
+    [$moved findITerm SCD] connect $scan_input
+    [$first findITerm SCD] disconnect
+    [$first findITerm SCD] connect [[$moved findITerm Q] getNet]
+    set lines [split [read [set channel [open $out/scan_chains.txt]]] "\n"]
+    close $channel
+    set names [lmap line $lines {string map {\\ {}} [lindex [split [string trim $line] " "] 0]}]
+    set from [lsearch -exact $names [string map {\\ {}} [$moved getName]]]
+    set lines [lreplace $lines $from $from]
+    set names [lreplace $names $from $from]
+    set at [lsearch -exact $names [string map {\\ {}} [$first getName]]]
+    if {$from < 0 || $at < 0} {
+      utl::error FLW 58 "the chain record does not name [$moved getName] and [$first getName]"
+    }
+    set before [lindex $lines [expr {$at - 1}]]
+    if {!([string trim $before] eq "" || [string match "Scan chain*" $before])} {
+      incr at
+    }
+    set lines [linsert $lines $at "  [$moved getName]"]
+    set channel [open $out/scan_chains.txt w]
+    puts -nonewline $channel [join $lines "\n"]
+    close $channel
+    puts "scan: [$moved getName] moved to the head of its chain, before [$first getName]"
+    set first $moved
+    set order [linsert [lreplace $order $index $index] 0 $moved]
+  }
+
+  # No chain may end on a synchronizer's first stage or on an allocator register, so the chain's last
+  # other register moves to its end, and the chain's output and its record move with it.
+  if {[string match *sync_stage1* [$last getName]] || [regexp $::late_pattern [$last getName]]} {
     set index [llength $order]
-    while {[incr index -1] >= 0 && [string match *sync_stage1* [[lindex $order $index] getName]]} {}
+    while {[incr index -1] >= 0 && ([string match *sync_stage1* [[lindex $order $index] getName]] ||
+                                    [regexp $::late_pattern [[lindex $order $index] getName]])} {}
     if {$index < 0} {
       utl::error FLW 55 "a scan chain holds only synchronizer first stages"
     }

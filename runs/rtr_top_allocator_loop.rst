@@ -212,8 +212,20 @@ The allocator's offset also moved two scan chain ends: the chains of scan
 bits 18 and 19 start at ``u_alloc.g_claim_pick[4].u_arb.last[2]`` and end
 at ``last[1]``, and the sign-off's port skew counts them at 1.061 ns from
 the mean arrival against 0.5 ns at the slow corner (0.656 ns at the
-typical), in ``func`` and ``mbist``. The stitching, which orders the
-registers by name, must keep the allocator group off the chains' ends.
+typical), in ``func`` and ``mbist``. The stitcher now moves the first
+and the last register of each chain that is not in the allocator group to
+the chain's head and end, as it already did for synchronizer first stages
+(``flow/top_place.tcl``, after release 1.2). On the top's grid of release
+1.2, placed again in a scratch build on 8 threads, it moved two registers::
+
+   scan: u_apb.acknowledge_q$_DFFE_PN0P_ moved to the head of its chain, before u_alloc.g_claim_pick\[4\].u_arb.last\[2\]$_DFFE_PN0P_
+   scan: timeout\[11\]$_DFFE_PN0P_ moved to the end of its chain, after u_alloc.g_claim_pick\[4\].u_arb.last\[1\]$_DFFE_PN0P_
+   placed: WNS 0.328 ns (limit -0.371), TNS 0.00 ns, hold WNS 0.170 ns at fast, utilization 81.3%
+
+No chain of bits 16 to 20 starts or ends on an allocator register there,
+and ``make scan-sim`` on that placed netlist with the partition of release
+1.2 passed every chain (23,152 registers). The change was not run through
+the tree, routing or the sign-off.
 
 What remains
 ------------

@@ -152,8 +152,9 @@ Open, each with its cause in `signoff/pending`:
   ahead, which needs its own design review.
 - Top port skew, 1.061 ns against 0.5 ns: two scan chains start and end on
   allocator registers, which the allocator's root clocks 1.0 ns after the
-  rest. The top's scan stitching must keep those registers off the
-  chains' ends.
+  rest. The stitcher now keeps those registers off the chains' ends; that
+  was checked on a new placement and its gate-level scan shift, and has
+  not been routed or signed off.
 - Flat hold at the fast corner misses by 0.017 ns on `ej_data` outputs
   (TNS -0.121 ns) in every mode. The flat run counts the output budgets
   from the mean arrival over every register, the partitions' included
