@@ -81,6 +81,31 @@ proc take_port {port net} {
   utl::error FLW 53 "no stitched port on [$net getName] for $port"
 }
 
+# The chain record lists each chain in either direction: a register that moves to the head or the end
+# of its chain in scan order goes next to the register that held that place, on the side that faces
+# the chain's header or the blank line after it.
+proc move_in_record {file moved neighbour side} {
+  set lines [split [read [set channel [open $file]]] "\n"]
+  close $channel
+  set names [lmap line $lines {string map {\\ {}} [lindex [split [string trim $line] " "] 0]}]
+  set from [lsearch -exact $names [string map {\\ {}} [$moved getName]]]
+  set lines [lreplace $lines $from $from]
+  set names [lreplace $names $from $from]
+  set at [lsearch -exact $names [string map {\\ {}} [$neighbour getName]]]
+  if {$from < 0 || $at < 0} {
+    utl::error FLW 56 "the chain record does not name [$moved getName] and [$neighbour getName]"
+  }
+  set beside [lindex $lines [expr {$side eq "head" ? $at - 1 : $at + 1}]]
+  set outer [expr {[string trim $beside] eq "" || [string match "Scan chain*" $beside]}]
+  if {($side eq "head") != $outer} {
+    incr at
+  }
+  set lines [linsert $lines $at "  [$moved getName]"]
+  set channel [open $file w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+}
+
 set next_core 16
 foreach chain [[$block getDft] getScanChains] {
   set insts [[lindex [[lindex [$chain getScanPartitions] 0] getScanLists] 0] getScanInsts]
@@ -115,24 +140,7 @@ foreach chain [[$block getDft] getScanChains] {
     [$moved findITerm SCD] connect $scan_input
     [$first findITerm SCD] disconnect
     [$first findITerm SCD] connect [[$moved findITerm Q] getNet]
-    set lines [split [read [set channel [open $out/scan_chains.txt]]] "\n"]
-    close $channel
-    set names [lmap line $lines {string map {\\ {}} [lindex [split [string trim $line] " "] 0]}]
-    set from [lsearch -exact $names [string map {\\ {}} [$moved getName]]]
-    set lines [lreplace $lines $from $from]
-    set names [lreplace $names $from $from]
-    set at [lsearch -exact $names [string map {\\ {}} [$first getName]]]
-    if {$from < 0 || $at < 0} {
-      utl::error FLW 58 "the chain record does not name [$moved getName] and [$first getName]"
-    }
-    set before [lindex $lines [expr {$at - 1}]]
-    if {!([string trim $before] eq "" || [string match "Scan chain*" $before])} {
-      incr at
-    }
-    set lines [linsert $lines $at "  [$moved getName]"]
-    set channel [open $out/scan_chains.txt w]
-    puts -nonewline $channel [join $lines "\n"]
-    close $channel
+    move_in_record $out/scan_chains.txt $moved $first head
     puts "scan: [$moved getName] moved to the head of its chain, before [$first getName]"
     set first $moved
     set order [linsert [lreplace $order $index $index] 0 $moved]
@@ -160,23 +168,7 @@ foreach chain [[$block getDft] getScanChains] {
         $bterm connect [[$moved findITerm Q] getNet]
       }
     }
-    set lines [split [read [set channel [open $out/scan_chains.txt]]] "\n"]
-    close $channel
-    set names [lmap line $lines {string map {\\ {}} [lindex [split [string trim $line] " "] 0]}]
-    set from [lsearch -exact $names [string map {\\ {}} [$moved getName]]]
-    set lines [lreplace $lines $from $from]
-    set names [lreplace $names $from $from]
-    set at [lsearch -exact $names [string map {\\ {}} [$last getName]]]
-    if {$from < 0 || $at < 0} {
-      utl::error FLW 56 "the chain record does not name [$moved getName] and [$last getName]"
-    }
-    if {[string trim [lindex $lines [expr {$at + 1}]]] eq "" || [string match "Scan chain*" [lindex $lines [expr {$at + 1}]]]} {
-      incr at
-    }
-    set lines [linsert $lines $at "  [$moved getName]"]
-    set channel [open $out/scan_chains.txt w]
-    puts -nonewline $channel [join $lines "\n"]
-    close $channel
+    move_in_record $out/scan_chains.txt $moved $last end
     puts "scan: [$moved getName] moved to the end of its chain, after [$last getName]"
     set last $moved
   }
