@@ -396,3 +396,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0, 0
      - 0, 0
      - 650,736 (partition), 553,031 (top)
+   * - the top placed again with the stitcher keeping allocator registers off the chains' ends, scratch build, 8 threads, and ``make scan-sim`` on it (``rtr_top_allocator_loop.rst``)
+     - 949a1ff, 712de91
+     - placement
+     - +0.328
+     - 0.00
+     - +0.170
+     - 
+     - 
+     - 
