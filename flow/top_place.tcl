@@ -327,6 +327,21 @@ foreach inst $held {
 }
 puts "placement: [llength $held] allocator registers held in $allocator_span um at the band's middle"
 
+# The allocator's registers hang on a root 1.0 ns after the rest once the tree is built (alloc_offset
+# in top_cts.tcl). Placement and its repair see that latency on their clock pins, since with ideal
+# clocks the switch requests would look 1.0 ns short and pull the allocator's logic toward the
+# partitions, away from its own loop.
+set alloc_offset 1.0
+set late_clock_pins {}
+foreach pin [get_pins -quiet [all_registers -clock_pins -clock clk]] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] ne "rtr_port" && [regexp $::late_pattern [[sta::sta_to_db_inst $cell] getName]]} {
+    lappend late_clock_pins $pin
+  }
+}
+set_clock_latency $alloc_offset $late_clock_pins
+puts "placement: [llength $late_clock_pins] allocator clock pins $alloc_offset ns late"
+
 # the band is placed timing driven and without cell padding, because the routability-driven
 # inflation already spreads it and padding made the band too full for the allocator to stay together
 global_placement -density $place_density -routability_driven -timing_driven
