@@ -240,14 +240,17 @@ route-top: grt-top
 	  $(OPENROAD) flow/top_route.tcl > $(TOP)/logs/route.log 2>&1)
 	@grep "^detailed route:" $(TOP)/logs/route.log
 
+# the top's repair takes a third round, since its second left a few endpoints within 10 ps
+TOP_ECO_ROUNDS := 3
+
 eco-top: route-top
-	$(call stage,$(TOP)/eco.stamp,$(TOP)/7_route.odb $(PORT_ROUTED_VIEWS) flow/eco.tcl $(CONFIG) $(TOP_SDC),,\
-	  for round in 1 2; do \
-	    RTR_LEVEL=rtr_top RTR_ROUND=$$round RTR_ROUNDS=2 RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" \
+	$(call stage,$(TOP)/eco.stamp,$(TOP)/7_route.odb $(PORT_ROUTED_VIEWS) flow/eco.tcl $(CONFIG) $(TOP_SDC),rounds=$(TOP_ECO_ROUNDS),\
+	  for round in $$(seq $(TOP_ECO_ROUNDS)); do \
+	    RTR_LEVEL=rtr_top RTR_ROUND=$$round RTR_ROUNDS=$(TOP_ECO_ROUNDS) RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" \
 	    $(TIME) -o $(TOP)/logs/eco_$$round.time \
 	    $(OPENROAD) flow/eco.tcl > $(TOP)/logs/eco_$$round.log 2>&1 || exit 1; \
 	  done)
-	@grep -h "^eco" $(TOP)/logs/eco_1.log $(TOP)/logs/eco_2.log
+	@grep -h "^eco" $(TOP)/logs/eco_*.log
 
 finish-top: eco-top
 	$(call stage,$(TOP)/finish.stamp,$(TOP)/7_eco.odb $(PORT_ROUTED_VIEWS) flow/finish.tcl $(CONFIG) $(TOP_SDC),,\
