@@ -405,3 +405,75 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
      - 
      - 
+   * - ``make signoff`` on a clean clone, the top placed with the new stitching (``signoff_release_1_3.rst``)
+     - 8507ef2, ec639c3
+     - GDS, views, sign-off (partition PASS, top FAIL on a stale pending row, then OPEN), flat timing, clock tree and slew, gate simulations, drop, power virus
+     - +0.092 (partition, sign-off), -0.418 (top), -0.418 (flat), extracted
+     - 0.00, -26.2
+     - +0.006 (partition), +0.051 (top), -0.016 (flat, fast)
+     - 0, 0
+     - 0, 0
+     - 650,736 (partition), 551,817 (top)
+   * - the allocator: each length compared with both rooms, ``single_q`` choosing after the comparison (RTL, proved equivalent), scratch build, 4 threads (``rtr_top_allocator_loop.rst``)
+     - 8507ef2 and the change
+     - global route
+     - -0.953
+     - -187.73
+     - -0.064
+     - 0
+     - 
+     - 
+   * - the top's repair to a margin, 0.5 ns after the tree and 0.3 ns at global route, scratch build, 4 threads (``rtr_top_allocator_loop.rst``)
+     - 8507ef2 and the change
+     - global route
+     - -0.910
+     - -117.15
+     - +0.082
+     - 0
+     - 
+     - 
+   * - the top's placement seeing the allocator's clock pins 1.0 ns late, scratch build, 4 threads to global route and 8 after (``rtr_top_allocator_loop.rst``)
+     - 3ff7e6a
+     - global route; finishing after two eco rounds
+     - -0.554; -0.010
+     - -111.28; -0.01
+     - +0.100; +0.036
+     - 0
+     - 0
+     - 
+   * - the same with the allocator's root at 1.2 ns, scratch build, 4 threads (``rtr_top_allocator_loop.rst``)
+     - 3ff7e6a and the change
+     - global route
+     - -0.650
+     - -79.08
+     - +0.083
+     - 0
+     - 
+     - 
+   * - ``make signoff`` on a clean clone, the top of the placement-latency build with two eco rounds (``signoff_release_1_3.rst``)
+     - 3ff7e6a
+     - GDS, views, sign-off (partition PASS, top OPEN on slack and the aspect goal), flat timing, clock tree and slew, gate simulations, drop, power virus
+     - -0.0098 (top, sign-off), -0.084 (flat)
+     - -0.01 (top)
+     - +0.036 (top), -0.035 (flat, fast)
+     - 0, 0
+     - 0, 0
+     - 543,315 (top)
+   * - a third eco round on that top, scratch build, 8 threads (``rtr_top_allocator_loop.rst``)
+     - f696277
+     - finishing
+     - +0.052
+     - 0.00
+     - +0.042
+     - 
+     - 0
+     - 
+   * - release 1.3: ``make signoff`` on a clean clone, the top of the placement-latency build with three eco rounds (``signoff_release_1_3.rst``)
+     - fcecbfb
+     - GDS, views, sign-off (partition PASS, top OPEN on the aspect goal alone), flat timing, clock tree and slew, gate simulations, drop, power virus, drop at 1.25 times the virus
+     - +0.092 (partition, sign-off), +0.052 (top, flow and sign-off), -0.051 (flat), extracted
+     - 0.00, -0.081 (flat)
+     - +0.006 (partition), +0.042 (top), -0.034 (flat, fast)
+     - 0, 0
+     - 0, 0
+     - 650,736 (partition), 543,710 (top)

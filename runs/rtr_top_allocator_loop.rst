@@ -224,19 +224,120 @@ the chain's head and end, as it already did for synchronizer first stages
 
 No chain of bits 16 to 20 starts or ends on an allocator register there,
 and ``make scan-sim`` on that placed netlist with the partition of release
-1.2 passed every chain (23,152 registers). The change was not run through
-the tree, routing or the sign-off.
+1.2 passed every chain (23,152 registers). In ``make signoff`` at
+8507ef2 (``signoff_release_1_3.rst``) the sign-off's clocks
+check found no port skew over its limit, and failed only on the pending
+row that still named it.
 
-What remains
-------------
+After release 1.2
+-----------------
 
-The decision itself is about 30 cells deep, and at the band's density its
-cells cannot stay within a few hundred um of each other. With the requests'
-late arrival taken up by the allocator's root, what remains is the
-allocator's logic depth: work that can be done a cycle ahead from
-registered credits, room and grants, leaving only the arbitration in the
-decision cycle. That is a change of the request and grant timing inside the
-top and needs its own design review, and it was not made.
+At 8507ef2 the top finished at -0.418 ns on 191 endpoints. Read by the
+start and end of each path on the sign-off's database and extraction
+(slow corner), the misses are again the loop that starts at ``single_q``
+(-0.418 ns into the lanes' ``left`` registers, -0.350 ns into
+``lane_target_q``), with the charge's VC registers (``hit``, -0.300 ns)
+and ``claim_input_q`` (-0.238 ns) next. Nine crossbar stage registers
+behind ``grant_source`` (-0.085 ns) and one path from
+``u_port2/sw_req_port`` (-0.090 ns) are the only misses that leave or
+enter the group. Only two endpoints end on a slow edge (``nand3_1`` into
+``charge_amount_q[11]`` and ``[13]``, 1.25 and 1.09 ns at the D pin, in
+release 1.2); the rest have clean edges, so the time goes to the depth of
+the decision and the buffers of its fan-out, not to a weak driver.
+
+Four changes were tried on the top of 8507ef2, each in a scratch build on
+4 threads from the same synthesis or placement, and judged at global route
+against the -0.601 ns of ``make signoff`` at 8507ef2:
+
+.. list-table:: Top setup, slow corner (WNS, TNS in ns)
+   :header-rows: 1
+
+   * - change
+     - placed
+     - after the tree
+     - global route
+   * - none (``make signoff`` at 8507ef2)
+     - +0.328
+     - 0.000, 0.00
+     - -0.601, -85.71
+   * - each length compared with both rooms, ``single_q`` choosing after
+       the comparison (RTL)
+     - +0.049
+     - -0.361, -16.76
+     - -0.953, -187.73
+   * - repair to a margin, 0.5 ns after the tree and 0.3 ns at global route
+     - +0.328 (the placement above)
+     - +0.284, 0.00
+     - -0.910, -117.15
+   * - placement sees the allocator's clock pins 1.0 ns late
+     - +0.342
+     - -0.016, -0.03
+     - -0.554, -111.28
+   * - the same, with the allocator's root at 1.2 ns
+     - +0.306
+     - -0.132, -1.98
+     - -0.650, -79.08
+
+The RTL change moved ``single_q`` behind the comparison of each
+descriptor's length with the room of its slot: both rooms, with and
+without the last one-flit charge, were compared, and ``single_q`` picked
+the answer. Yosys proved it equivalent to the allocator of 8507ef2
+(``equiv_make``, ``equiv_simple``, ``equiv_induct``: 8,582 of 8,582
+equivalence cells proven, registers matched by name) and failed the proof
+with the two rooms swapped. ``single_q`` left the worst paths, but each
+length now drove twice as many comparators, and the requests of the far
+partitions (``u_port0`` and ``u_port3``, whose outputs cross the
+corridors of the inner two) became the worst at -0.953 ns. The change was
+not kept.
+
+Repair to a margin made the tree's repair reach +0.284 ns, but the global
+route read -1.059 ns before its own repair and -0.910 ns after it, with
+the worst paths from ``u_port2`` into the reservations' arbiters. It was
+not kept.
+
+With ideal clocks, placement saw the switch requests 1.0 ns shorter and
+the allocator's outputs 1.0 ns longer than the tree makes them. Giving
+the 556 allocator clock pins that latency during placement
+(``set_clock_latency``, gone once the tree is built) took ``single_q`` out
+of the worst paths at global route; the worst became the far partitions'
+requests (``u_port0/sw_req_*`` into ``g_claim_pick[2].u_arb.last[1]``,
+-0.554 ns). A later root for the allocator (1.2 ns) moved the miss back
+into the loop (-0.650 ns).
+
+The latency at placement was then taken through routing and both eco
+rounds in its scratch build (8 threads), where it gained more than at
+global route::
+
+   eco_1 extracted: WNS -0.463 ns, TNS -28.70 ns, hold WNS 0.016 ns at fast, 0.251 ns at slow, 0 slew or capacitance violators
+   eco extracted: WNS -0.252 ns, TNS -5.16 ns, hold WNS 0.050 ns at fast, 0.275 ns at slow, 0 slew or capacitance violators
+   final: WNS -0.010 ns, TNS -0.01 ns, hold WNS 0.036 ns at fast, 0.327 ns at slow, insertion 4.554 ns, skew 3.548 ns (extracted), 0 antenna nets
+
+against -0.610, -0.400 and -0.418 ns at 8507ef2. One endpoint was left
+10 ps short, so the top's eco stage now runs three rounds. The change is
+in the flow since 3ff7e6a.
+
+At global route these changes landed within 0.35 ns of the -0.601 ns
+without them, and global route did not predict the routed result: the
+latency at placement gained 0.05 ns there and 0.41 ns once routed and
+repaired. The misses at global route traded between the loop from
+``single_q`` and the far partitions' requests. Those switch outputs leave
+through the partition's ``buf_2`` port buffers (``flow/place.tcl``, sized
+for the 10 fF of ``set_load`` in the partition's SDC) onto about 500 um of
+corridor wire; a load on those outputs in the partition's SDC that
+reflects the corridor would size their drivers, and needs the partition
+built again. It was not run.
+
+Release 1.3
+-----------
+
+Release 1.3 (``make signoff`` at fcecbfb, ``signoff_release_1_3.rst``)
+takes the top of the placement-latency build with three eco rounds. Its
+sign-off reads setup +0.052 ns at the slow corner, from the charge's VC
+register (``u_alloc.class_charged``) through the decision to
+``chg_vc[0]``, and hold +0.042 ns at the fast corner, with no endpoint
+missing. The decision is as deep as before, so its margin is small, and
+the RTL change that would compute part of it a cycle ahead, which needs
+its own design review, was not made.
 
 Launch of the requests
 ----------------------

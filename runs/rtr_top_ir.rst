@@ -554,6 +554,31 @@ are at the band's north edge under the corridor's column, as in release
 
    ``rtr_top``, release 1.2, 1.25 times the virus (497.4 mW).
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 (``make signoff`` at fcecbfb) was solved the same way in its
+build folder after the release run, with ``make ir-virus`` and then ``make
+ir-virus IR_VIRUS_LABEL=" (release 1.3, 1.25 x power virus)"``:
+
+::
+
+   rtr_port 1.3:  105.5 mW, VDD 3.42 mV at sw_rd_data[51] (820.4, 45.9), VSS 3.52 mV at clkload32 (3115.0, 56.3)
+   rtr_top 1.3:   495.5 mW (1.25 x 396.4 mW), VDD 10.50 mV at FILLER_390_3979 (1911.4, 1568.7), VSS 10.10 mV at place17946 (1567.4, 1564.6)
+
+The partition is that of release 1.2 and reads the same. The top, placed
+again, meets its limit of 15 mV with its worst cells at the band's north
+edge, on VDD under the corridor's column as before and on VSS further
+west (x = 1,567 um).
+
+.. figure:: rtr_port_ir_1p25_virus_release_1_3.png
+
+   ``rtr_port``, release 1.3, 1.25 times the virus (105.5 mW).
+
+.. figure:: rtr_top_ir_1p25_virus_release_1_3.png
+
+   ``rtr_top``, release 1.3, 1.25 times the virus (495.5 mW).
+
 Runs
 ~~~~
 

@@ -13,40 +13,43 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ![rtr_top after routing](runs/rtr_top_route.png)
 
-The top of release 1.2 (`make signoff` at d957751), drawn from its final
+The top of release 1.3 (`make signoff` at fcecbfb), drawn from its final
 DEF with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit d957751, built by `make signoff` on a clean clone
-beside the checkout whose partition stages were taken by their content
-hashes from the working build at cad56b9 (record:
-[runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)). **The
+Release 1.3 is commit fcecbfb, built by `make signoff` on a clean clone
+beside the checkout. Its partition stages were those of release 1.2, taken
+by their content hashes, and its top stages came from a scratch build with
+the same inputs (record:
+[runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)). **The
 partition `rtr_port` is signed off (SIGNOFF PASS, 29 checks). The top
-`rtr_top` is not: its sign-off in the run read SIGNOFF FAIL on the port
-skew, and SIGNOFF OPEN once that miss had its pending row.**
+`rtr_top` reads SIGNOFF OPEN with 29 checks passed: every check
+passes, timing included, and only the outline's aspect goal stays open,
+because the locked limit names figures that the sign-off does not
+measure. The project's flat timing of both levels still fails.**
 
 - `rtr_port`: SIGNOFF PASS. Setup +0.092 ns and hold +0.006 ns after two
   rounds of the repair on extracted parasitics, with a buffer beside each
   SRAM input that came near its slew limit
   ([runs/eco_repair.rst](runs/eco_repair.rst)).
-- `rtr_top`: SIGNOFF FAIL in `make signoff` (27 checks pass: drc, lvs,
-  antenna, electrical, drop 8.33 mV against 12 mV, hold +0.046 ns and
-  levels among them), and SIGNOFF OPEN with the same 27 passed when run
-  again on the same databases after the port skew's pending row was
-  added. Setup misses by 0.378 ns on 178 endpoints, all inside the
-  allocator's own loop, against 1.223 ns on 250 in release 1.1: the
-  allocator's registers now hang on a clock root of their own, 1.0 ns
-  after the rest of the top. That offset also puts two scan chain ends
-  1.061 ns from the mean clock arrival against the port skew limit of
-  0.5 ns. The outline's aspect goal names figures that the sign-off does
-  not measure.
-- The project's own checks pass but `make flat-timing` (setup -0.422 ns,
-  and hold -0.017 ns at the fast corner on `ej_data` outputs).
+- `rtr_top`: SIGNOFF OPEN. Setup +0.052 ns and hold +0.042 ns, against
+  -0.378 ns on 178 endpoints in release 1.2. Placement now sees the
+  allocator's registers 1.0 ns late, as the tree will clock them, and the
+  top's repair on extracted parasitics takes three rounds
+  ([runs/rtr_top_allocator_loop.rst](runs/rtr_top_allocator_loop.rst)).
+  The port skew passes (0.309 ns against 0.5 ns), since no scan chain
+  starts or ends on an allocator register any more.
+- The project's own checks pass but `make flat-timing`, which times both
+  levels in one session: setup -0.051 ns at the slow corner in `func` and
+  `mbist`, from a far partition's switch request register
+  (`u_port0/sw_req_len[7]`) into the allocator, and hold -0.034 ns at the
+  fast corner on `ej_data` outputs in every mode.
 
-Release 1.1 (0a0b9bc) and release 1.0 (514a811) are recorded in
+Releases 1.2 (d957751), 1.1 (0a0b9bc) and 1.0 (514a811) are recorded in
+[runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst),
 [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst) and
 [runs/signoff_release_1_0.rst](runs/signoff_release_1_0.rst).
 
@@ -67,9 +70,10 @@ reference model (dc4014d).
 
 ## Targets and results
 
-Figures are from release 1.2 (`make signoff` at d957751 on a clean clone,
-its partition's stages from the working build at cad56b9;
-[runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)) unless the
+Figures are from release 1.3 (`make signoff` at fcecbfb on a clean clone,
+its partition's stages those of release 1.2 and its top's stages from a
+scratch build with the same inputs;
+[runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)) unless the
 row names another run. Slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and 220 ps of setup uncertainty; hold is at the fast corner. Placement
 slack uses ideal clocks, the later stages propagated clocks, and the final
@@ -85,36 +89,36 @@ figures extracted parasitics.
 | `NUM_VC` | 2, 4 or 8, nearest 15,000 cells | 2; 4 works with one packet credit a class unused; 8 below the per-port throughput (specification, Number of virtual channels) | [runs/trial_synthesis.rst](runs/trial_synthesis.rst), bench at 4 and 8 |
 | partition outline | 1,774,600 um2 | 3,667.68 x 483.84 um, 1,774,570 um2 | partition sign-off |
 | top outline | 9,782,000 um2, aspect 1.35 to 1.45 | 3,708.00 x 2,638.02 um, 9,781,778 um2, aspect 1.406 (the aspect goal itself errors) | top sign-off |
-| placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top +0.303 ns | flow |
-| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.569 ns at an allocator register, which the allocator's root sets 1.0 ns late on purpose; the top's own registers 3.052 to 4.569 ns (over its share), partitions 2.48 to 2.53 ns of their own | `make clock-tree` |
+| placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top +0.342 ns, with the allocator's clock pins 1.0 ns late | flow |
+| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.543 ns at a register on the allocator's root, which is 1.0 ns late on purpose; the top's own registers 3.070 to 4.543 ns (over its share), partitions 2.48 to 2.54 ns of their own | `make clock-tree` |
 | global route | no overflow | partition 0, top 0 | flow |
 | detailed route | 0 DRC, 0 antenna, no Metal4 in the corridor | 0, 0 and 0 at both levels; sign-off drc, lvs, routing and antenna pass at both | flow, both sign-off runs |
 | routed slack, partition | 0 | setup +0.092 ns, hold +0.006 ns (flow +0.079 ns, +0.006 ns) | partition sign-off |
-| routed slack, top | 0 | setup -0.378 ns on 178 endpoints, all inside the allocator (missed); hold +0.046 ns | top sign-off |
-| port skew, top | 0.5 ns from the mean arrival | 1.061 ns at two scan chain ends on allocator registers (missed) | top sign-off |
-| flat timing, both levels | 0 | setup -0.422 ns at slow in func and mbist (the allocator loop), shift met; hold -0.017 ns at fast in every mode (TNS -0.121 ns) on `ej_data` outputs | `make flat-timing` |
-| power | 505.9 mW budget (1.25 times the power virus) | 406.17 mW (partitions 85.97 mW each, alone); power virus 397.90 mW | top sign-off; `make virus-report` |
-| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 3.00 mV (VDD), 3.01 mV (VSS); top 8.33 mV (VDD), 8.13 mV (VSS); at 1.25 times the power virus: partition 3.52 mV, top 10.31 mV (`make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
+| routed slack, top | 0 | setup +0.052 ns, hold +0.042 ns (flow the same) | top sign-off |
+| port skew, top | 0.5 ns from the mean arrival | 0.309 ns at the slow corner (`ej_data[57]`) | top sign-off |
+| flat timing, both levels | 0 | setup -0.051 ns at slow in func and mbist (TNS -0.081 ns), shift met; hold -0.034 ns at fast in every mode (TNS -0.653 ns) on `ej_data` outputs | `make flat-timing` |
+| power | 505.9 mW budget (1.25 times the power virus) | 404.63 mW (partitions 85.97 mW each, alone); power virus 396.40 mW | top sign-off; `make virus-report` |
+| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 3.00 mV (VDD), 3.01 mV (VSS); top 8.50 mV (VDD), 8.16 mV (VSS); at 1.25 times the power virus: partition 3.42 / 3.52 mV, top 10.50 / 10.10 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
 | partition sign-off | SIGNOFF PASS | **PASS** (29 pass) | partition sign-off |
-| top sign-off | SIGNOFF PASS | FAIL (27 pass; clocks failed on the port skew; slack and the aspect goal open); OPEN (27 pass) when run again with the port skew's pending row | top sign-off, twice |
+| top sign-off | SIGNOFF PASS | OPEN (29 pass; only the aspect goal open, whose limit names figures that the sign-off does not measure) | top sign-off |
 
 The project's own checks on the final databases and netlists
 (`make signoff` runs them beside and after the top's sign-off):
 
 | check | result |
 |---|---|
-| `make flat-timing` | FAIL: setup -0.422 ns at slow in func and mbist (TNS -28.645 ns; shift met, +6.007 ns); hold -0.017 ns at fast in every mode (TNS -0.121 ns), on `ej_data` outputs |
-| `make clock-tree` | PASS: 4.569 ns through the hierarchy at an allocator register (limit 5.1 ns); the top's own registers 3.052 to 4.569 ns, over their planned 2.0 ns share |
-| `make clock-slew` | PASS in every mode and corner (clock pins up to 0.357 ns at slow) |
+| `make flat-timing` | FAIL: setup -0.051 ns at slow in func and mbist (TNS -0.081 ns; shift met, +6.055 ns), from `u_port0`'s switch request registers into the allocator; hold -0.034 ns at fast in every mode (TNS -0.653 ns), on `ej_data` outputs |
+| `make clock-tree` | PASS: 4.543 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.070 to 4.543 ns, over their planned 2.0 ns share |
+| `make clock-slew` | PASS in every mode and corner |
 | `make scan-sim` | PASS: 4 chains of the partition, 21 chains of the top, 0 failing |
 | `make reset-sim` | PASS at both levels |
-| `make mbist-sim` | PASS: `BIST_STATUS` 0x0000000f about 1,587 cycles after the start; `u_port0` busy for 1,555 cycles; refused starts on an enabled and a busy port |
-| `make ir` | partition 2.53 mV at 79.8 mW; top 7.83 / 7.51 mV (VDD / VSS) at 355.0 mW |
+| `make mbist-sim` | PASS: `BIST_STATUS` 0x0000000f about 1,587 cycles after the start; `u_port0` busy for 1,555 cycles; refused starts on an enabled and a busy port. With one SRAM data bit tied to 0 (`MBIST_ARGS="--break-sram 5"`, run after `make signoff` on the same build) it read 0x000000ff and failed, as it must |
+| `make ir` | partition 2.53 / 2.51 mV (VDD / VSS) at 79.8 mW; top 7.99 / 7.53 mV at 354.0 mW |
 | `make check-grid` | PASS at both levels |
 | `make check` | PASS |
 | `make views` | PASS: both levels' views in `build/views`, each GDS read with 0 errors |
-| `make virus-report` | PASS: 397.90 mW on the final netlists (partitions 84.0 to 84.4 mW, the top's own cells 61.0 mW), 331.6 mA a rail |
-| `make ir-virus` | run after `make signoff` on the same build: release 1.2 at 1.25 times the power virus (497.4 mW): partition 3.42 / 3.52 mV, top 10.31 / 10.05 mV (VDD / VSS), limit 15 mV; release 1.1 9.34 / 10.04 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
+| `make virus-report` | PASS: 396.40 mW on the final netlists (partitions 84.0 to 84.4 mW, the top's own cells 59.5 mW), 330.3 mA a rail |
+| `make ir-virus` | run after `make signoff` on the same build: release 1.3 at 1.25 times the power virus (495.5 mW): partition 3.42 / 3.52 mV, top 10.50 / 10.10 mV (VDD / VSS), limit 15 mV; release 1.2 10.31 / 10.05 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
 
@@ -125,44 +129,47 @@ full-size RTL of both levels with `NUM_VC` = 2, the bench with every run
 passing, coverage and mutants, the constraints of both levels in the three
 modes, and both levels taken from RTL to GDS by one `make signoff`: clock
 trees with the top's clock gates on a root of their own and the
-allocator's registers on another, 1.0 ns late, global routes without
-overflow, two rounds of repair on extracted parasitics after detailed
-routing that keep the global routes of untouched nets, with buffers beside
-SRAM inputs near their slew limit, fill, GDS with the partitions merged,
-hand-off views of both levels (`make views`), the power virus's activity
-and power on the final netlists, the memory BIST on the final netlists
-with its failing cases, and the integration notes
-([doc/integration.rst](doc/integration.rst)). The partition is signed off.
-Every top port has its buffer, the link ports' in rows in the side
-margins; the top's antenna check reads the routed partition's pin figures
-and passes; the top's hold is met; the outlines meet their area goals.
-The drop analyses of the flow and the sign-off agree, and `make ir-virus`
-draws both levels at 1.25 times the power virus.
+allocator's registers on another, 1.0 ns late, which the top's placement
+already sees, global routes without overflow, rounds of repair on
+extracted parasitics after detailed routing (two in the partition, three
+in the top), with buffers beside SRAM inputs near their slew limit, fill,
+GDS with the partitions merged, hand-off views of both levels (`make
+views`), the power virus's activity and power on the final netlists, the
+memory BIST on the final netlists with its failing cases, and the
+integration notes ([doc/integration.rst](doc/integration.rst)). The
+partition is signed off, and every check of the top's sign-off passes:
+setup and hold, port skew, drc, lvs, antenna, electrical and drop among
+them. Every top port has its buffer, the link ports' in rows in the side
+margins; the outlines meet their area goals. The drop analyses of the flow
+and the sign-off agree, and `make ir-virus` draws both levels at 1.25
+times the power virus.
 
-Open, each with its cause in `signoff/pending`:
+Open:
 
-- Top setup, -0.378 ns on 178 endpoints (TNS -27.61 ns), against
-  -1.223 ns on 250 endpoints in release 1.1. The allocator's root closed
-  the paths from the partitions' switch requests; what misses now is the
-  allocator's own loop, from the registered one-flit charge (`single_q`)
-  through the one-cycle decision back into the allocator's state
-  (`charge_amount_q`, `lane_target_q`), which no offset of the whole group
-  can help ([runs/rtr_top_allocator_loop.rst](runs/rtr_top_allocator_loop.rst)).
-  What remains is an RTL change that computes part of the decision a cycle
-  ahead, which needs its own design review.
-- Top port skew, 1.061 ns against 0.5 ns: two scan chains start and end on
-  allocator registers, which the allocator's root clocks 1.0 ns after the
-  rest. The stitcher now keeps those registers off the chains' ends; that
-  was checked on a new placement and its gate-level scan shift, and has
-  not been routed or signed off.
-- Flat hold at the fast corner misses by 0.017 ns on `ej_data` outputs
-  (TNS -0.121 ns) in every mode. The flat run counts the output budgets
-  from the mean arrival over every register, the partitions' included
-  (1.450 ns at the fast corner), while the top's sign-off counts from its
-  own registers, where the same outputs meet hold by 0.084 ns. Release
-  1.1 missed the same way by 0.0003 ns.
 - The outline's aspect goal names figures (`width_um`, `height_um`) that
-  the sign-off does not measure (its value is 1.406, within 1.35 to 1.45).
+  the sign-off does not measure, so the top's sign-off reads SIGNOFF OPEN
+  on that one item (pending row `rtr_top:goals:outline_aspect`). The
+  outline's aspect is 1.406, within 1.35 to 1.45.
+- Flat timing (`make flat-timing`, both levels in one OpenSTA session)
+  fails. Setup misses by 0.051 ns (TNS -0.081 ns) at the slow corner on
+  two paths from `u_port0`'s switch request registers into the allocator's
+  reservation arbiters, which the top's sign-off, timing the partition
+  through its Liberty view, meets. Hold misses by 0.034 ns (TNS
+  -0.653 ns) at the fast corner on `ej_data` outputs in every mode: the
+  flat run counts their budgets from the mean arrival over every register
+  (1.435 ns at the fast corner, at a partition register), while the
+  registers that drive them are clocked at 1.198 ns. The top's sign-off
+  counts from its own registers and meets the same outputs by 0.066 ns.
+  Holding the top's registers to the partitions' arrival at the fast
+  corner as well as the slow one, or a hold margin on these outputs, was
+  not tried.
+- The top's margin is small (+0.052 ns of setup), and its stages in
+  release 1.3 ran partly on 4 threads and partly on 8
+  ([runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)); a
+  rebuild at the Makefile's default of 8 threads may not reproduce it.
+  The allocator's one-cycle decision is as deep as before, and the
+  far partitions' switch outputs reach it through `buf_2` port buffers
+  over the corridors.
 - The eco stage places each SRAM pin buffer toward the partition's middle,
   inside the SRAM, and the legalizer moves it to the logic's side; the
   corrected start was checked in a scratch session but is not in the flow
