@@ -124,7 +124,8 @@ Project checks
      - result
    * - ``make flat-timing``
      - FAIL: setup -0.051 ns at slow in ``func`` and ``mbist`` (TNS
-       -0.081 ns; shift +6.055 ns), from ``u_port0/sw_req_len[7]`` into
+       -0.081 ns; shift +6.055 ns) on four endpoints, all from
+       ``u_port0/sw_req_len[7]``, the worst into
        ``u_alloc.g_claim_pick[4].u_arb.after_last[1]``; hold -0.034 ns at
        fast in every mode (TNS -0.653 ns) on the ``ej_data`` outputs,
        whose budgets the flat run counts from a partition register at

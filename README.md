@@ -152,9 +152,9 @@ Open:
   outline's aspect is 1.406, within 1.35 to 1.45.
 - Flat timing (`make flat-timing`, both levels in one OpenSTA session)
   fails. Setup misses by 0.051 ns (TNS -0.081 ns) at the slow corner on
-  two paths from `u_port0`'s switch request registers into the allocator's
-  reservation arbiters, which the top's sign-off, timing the partition
-  through its Liberty view, meets. Hold misses by 0.034 ns (TNS
+  four allocator endpoints, three of them in the reservations' arbiters,
+  all from `u_port0`'s switch request register `sw_req_len[7]`; the top's
+  sign-off, timing the partition through its Liberty view, meets them. Hold misses by 0.034 ns (TNS
   -0.653 ns) at the fast corner on `ej_data` outputs in every mode: the
   flat run counts their budgets from the mean arrival over every register
   (1.435 ns at the fast corner, at a partition register), while the
