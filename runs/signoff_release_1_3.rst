@@ -55,9 +55,12 @@ setup read -0.418 ns on 191 endpoints::
 The second and third runs took the top's stages from one scratch build at
 3ff7e6a (``rtr_top_allocator_loop.rst``). Its placement ran on 4 threads
 (``flow/place.tcl`` pins the top's placement to 4), its tree and global
-route on 4 threads, and its routing, eco rounds and finishing on 8. A
-rebuild of the top at the Makefile's default of 8 threads may therefore
-not give the same databases. The third run's commit adds the third eco
+route on 4 threads, and its routing, eco rounds and finishing on 8. The
+top was built again from the release's placement at f97cad6 in a scratch
+clone on the Makefile's default of 8 threads (``make finish-top``); its
+``5_cts.odb``, ``6_grt.odb`` and ``7_route.odb`` have the same MD5 sums as
+the release's (edbd1e08..., 8ea3783e..., bb527f62...), and its first eco
+round read the same ``eco_1 extracted`` line. The third run's commit adds the third eco
 round (f696277) and takes the top's slack row out of
 ``signoff/pending`` (fcecbfb).
 

@@ -163,13 +163,13 @@ Open:
   Holding the top's registers to the partitions' arrival at the fast
   corner as well as the slow one, or a hold margin on these outputs, was
   not tried.
-- The top's margin is small (+0.052 ns of setup), and its stages in
-  release 1.3 ran partly on 4 threads and partly on 8
-  ([runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)); a
-  rebuild at the Makefile's default of 8 threads may not reproduce it.
-  The allocator's one-cycle decision is as deep as before, and the
-  far partitions' switch outputs reach it through `buf_2` port buffers
-  over the corridors.
+- The top's margin is small (+0.052 ns of setup). The allocator's
+  one-cycle decision is as deep as before, and the far partitions' switch
+  outputs reach it through `buf_2` port buffers over the corridors. The
+  release's top tree and global route ran on 4 threads; rebuilt from its
+  placement on the Makefile's default of 8, the tree, global route and
+  detailed route came out byte for byte the same
+  ([runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)).
 - The eco stage places each SRAM pin buffer toward the partition's middle,
   inside the SRAM, and the legalizer moves it to the logic's side; the
   corrected start was checked in a scratch session but is not in the flow
