@@ -153,6 +153,16 @@ Project checks
      - 396.40 mW (partitions 84.0 to 84.4 mW, the top's own cells
        59.5 mW), 330.3 mA a rail
 
+On the flat setup miss, OpenSTA on the top's sign-off database and
+extraction (slow corner) times the same path from ``u_port0/sw_req_len[7]``
+to ``g_claim_pick[4].u_arb.after_last[1]`` at +0.054 ns: the partition's
+Liberty view gives the pin 3.601 ns after the partition's clock pin
+(1.441 ns), while the flat run reaches it 3.689 ns after that pin (the
+register's clock 2.358 ns inside, 0.707 ns from clock to Q, 0.624 ns
+through the output ``buf_2`` onto 151 fF). The capture side is the same in
+both (11.499 ns, 0.100 ns of reconvergence credit). Why the view is 0.09 ns
+faster was not traced.
+
 The first run (8507ef2) measured flat setup -0.418 ns and flat hold
 -0.016 ns, and the second (3ff7e6a) -0.084 ns and -0.035 ns; their other
 checks passed as here.

@@ -154,7 +154,12 @@ Open:
   fails. Setup misses by 0.051 ns (TNS -0.081 ns) at the slow corner on
   four allocator endpoints, three of them in the reservations' arbiters,
   all from `u_port0`'s switch request register `sw_req_len[7]`; the top's
-  sign-off, timing the partition through its Liberty view, meets them. Hold misses by 0.034 ns (TNS
+  sign-off, timing the partition through its Liberty view, meets them. The
+  view puts that pin 3.601 ns after the partition's clock pin, and the
+  flat run 3.689 ns (2.358 ns of the partition's tree, 0.707 ns from clock
+  to Q, 0.624 ns through the output `buf_2` onto 151 fF of corridor wire),
+  so the top's sign-off reads this path 0.09 ns better than flat timing;
+  the cause of the difference was not traced. Hold misses by 0.034 ns (TNS
   -0.653 ns) at the fast corner on `ej_data` outputs in every mode: the
   flat run counts their budgets from the mean arrival over every register
   (1.435 ns at the fast corner, at a partition register), while the
