@@ -58,9 +58,11 @@ The second and third runs took the top's stages from one scratch build at
 route on 4 threads, and its routing, eco rounds and finishing on 8. The
 top was built again from the release's placement at f97cad6 in a scratch
 clone on the Makefile's default of 8 threads (``make finish-top``); its
-``5_cts.odb``, ``6_grt.odb`` and ``7_route.odb`` have the same MD5 sums as
-the release's (edbd1e08..., 8ea3783e..., bb527f62...), and its first eco
-round read the same ``eco_1 extracted`` line. The third run's commit adds the third eco
+``5_cts.odb``, ``6_grt.odb``, ``7_route.odb`` and ``7_eco_1.odb`` have the
+same MD5 sums as the release's (edbd1e08..., 8ea3783e..., bb527f62...,
+d9470191...), and its second eco round read the same ``eco_2 extracted``
+line; the rest of that rebuild had not ended when these records were
+written. The third run's commit adds the third eco
 round (f696277) and takes the top's slack row out of
 ``signoff/pending`` (fcecbfb).
 

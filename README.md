@@ -172,8 +172,8 @@ Open:
   one-cycle decision is as deep as before, and the far partitions' switch
   outputs reach it through `buf_2` port buffers over the corridors. The
   release's top tree and global route ran on 4 threads; rebuilt from its
-  placement on the Makefile's default of 8, the tree, global route and
-  detailed route came out byte for byte the same
+  placement on the Makefile's default of 8, the tree, global route,
+  detailed route and first eco round came out byte for byte the same
   ([runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)).
 - The eco stage places each SRAM pin buffer toward the partition's middle,
   inside the SRAM, and the legalizer moves it to the logic's side; the
