@@ -223,7 +223,7 @@ PORT_ROUTED_VIEWS := $(addprefix $(PORT_ROUTED)/,rtr_port_top.lef rtr_port_slow.
 
 .PHONY: cts-top grt-top route-top eco-top finish-top gds-top
 cts-top: place-top views-port
-	$(call stage,$(TOP)/cts.stamp,$(TOP)/4_place.odb $(PORT_ROUTED_VIEWS) $(PORT_VIEWS) flow/top_cts.tcl flow/port_antenna.tcl $(CONFIG) $(TOP_SDC),,\
+	$(call stage,$(TOP)/cts.stamp,$(TOP)/4_place.odb $(PORT_ROUTED_VIEWS) $(PORT_ROUTED)/rtr_port_clock_slow.txt $(PORT_VIEWS) flow/top_cts.tcl flow/port_antenna.tcl $(CONFIG) $(TOP_SDC),,\
 	  RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_PORT_PLACED=$(PORT_VIEW_DIR) RTR_SDC="$(TOP_SDC)" $(TIME) -o $(TOP)/logs/cts.time \
 	  $(OPENROAD) flow/top_cts.tcl > $(TOP)/logs/cts.log 2>&1)
 	@grep "^clock tree:" $(TOP)/logs/cts.log

@@ -914,12 +914,24 @@ center. From there it reaches the clock pins of ``u_port1`` and ``u_port2``
 directly and those of ``u_port0`` and ``u_port3`` through the corridors.
 Each partition's clock pin is at the middle of its inner edge. The top's
 own registers are balanced with the partitions' registers, because every
-path between the levels starts and ends at a register. The top's registers
-and its clock gates hang on two roots at the band's center, each with a
-delay chain that brings the mean arrival of its registers to the partitions'
-pin latency plus the partition's own insertion delay. The tree builder does
-not balance through a clock gate, so with the gates as sinks of the
-registers' tree the registers behind them arrived 0.76 ns after the rest.
+path between the levels starts and ends at a register, and because the port
+budgets of each level count from the mean arrival at its own registers. The
+top's registers and its clock gates hang on two roots at the band's center,
+each with a delay chain that brings the mean arrival of its registers to
+that of the partitions' registers: the mean arrival at the partitions'
+clock pins plus the mean latency from the pin to the partition's registers,
+which the partition's views give (2.276 ns at the slow corner). The tree
+builder does not balance through a clock gate, so with the gates as sinks
+of the registers' tree the registers behind them arrived 0.76 ns after the
+rest.
+
+The partition's timing model has no clock-pin transition in its arcs, so
+its views are written for the transition that the top delivers: 0.16 ns at
+the slow corner, 0.085 ns at the typical one and 0.07 ns at the fast one.
+``u_port0`` and ``u_port3`` are reached over about 500 um of corridor wire
+and get the larger branch buffer (``sg13g2_buf_16``), which brings their
+pins from 0.22 ns to about 0.16 ns. The inner partitions see about 0.09 ns,
+and the partition's tree moves by about half of the difference.
 
 The allocator's 556 registers, with its grant and charge registers and
 the two registers of the local ports that take a grant, hang on a third

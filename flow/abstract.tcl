@@ -34,9 +34,31 @@ if {$stage eq "place"} {
   read_spef $out/final_$corner.spef
 }
 set_clock_latency -source 0 [all_clocks]
+
+# The model's arcs take no clock-pin transition, so the routed views are written at the one that the
+# top delivers. Over the corridor wire the outer partitions see 0.16 ns at the slow corner and the inner
+# ones 0.09 ns, and the tree inside moves by about half the difference. The slow view takes the outer
+# figure, since their switch requests start the top's tightest loop; typ and fast take the middle.
+set clock_pin_transition [dict create slow 0.16 typ 0.085 fast 0.07]
+if {$stage ne "place"} {
+  set_input_transition [dict get $clock_pin_transition $corner] [get_ports clk]
+}
 write_timing_model -library_name rtr_port_$corner -cell_name rtr_port $views/rtr_port_$corner.lib
+
+# the registers' mean clock latency from the pin, which the top's tree meets
 if {$stage ne "place"} {
   file copy -force $out/final_$corner.spef $views/rtr_port_$corner.spef
+  set latencies [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]
+  set latencies [lsearch -all -inline -not -exact $latencies -INF]
+  if {[llength $latencies] < 1000} {
+    utl::error FLW 95 "only [llength $latencies] register clock pins have an arrival"
+  }
+  set clock_figures [open $views/rtr_port_clock_$corner.txt w]
+  puts $clock_figures "clock_pin_transition_ns [dict get $clock_pin_transition $corner]"
+  puts $clock_figures "registers [llength $latencies]"
+  puts $clock_figures [format "register_mean_latency_ns %.4f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+  puts $clock_figures [format "register_latency_range_ns %.4f %.4f" [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+  close $clock_figures
 }
 
 if {$corner ne "slow"} {

@@ -51,17 +51,14 @@ proc pin_arrival {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
-# the partition's own insertion delay from its slow view: the middle of its earliest clock pin (an
-# SRAM's) and its latest register
-set channel [open $port_views/rtr_port_slow.lib]
-set liberty_text [read $channel]
+# the partition's registers' mean clock latency from its pin, at the slow corner, from its views
+set channel [open $port_views/rtr_port_clock_slow.txt]
+set port_clock_text [read $channel]
 close $channel
-set tree_paths [regexp -all -inline {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $liberty_text]
-unset liberty_text
-if {[llength $tree_paths] != 6} {
-  utl::error FLW 90 "the partition's slow view gives no clock tree paths for clk"
+if {![regexp -line {^register_mean_latency_ns (\S+)$} $port_clock_text -> port_latency] ||
+    ![regexp -line {^clock_pin_transition_ns (\S+)$} $port_clock_text -> port_pin_transition]} {
+  utl::error FLW 90 "the partition's views give no register mean latency for clk"
 }
-set port_latency [expr {([lindex $tree_paths 2] + [lindex $tree_paths 5]) / 2.0}]
 
 # the band between u_port2 and u_port1, and the partitions' clock pins, taken off the tree builder
 set band_y0 0.0
@@ -100,13 +97,15 @@ for {set step 1} {$step <= $repeaters} {incr step} {
 set trunk_net [add_buffer clock_trunk_center sg13g2_buf_16 $trunk_net $center_x $band_middle]
 
 # one buffer for each partition at the band's edge beside its pin; u_port0 and u_port3 are reached
-# over Metal4 through the corridors of u_port1 and u_port2
+# over Metal4 through the corridors of u_port1 and u_port2, and their larger buffer keeps the pin's
+# transition near the one that the partition's views were written at (0.16 ns against 0.22 ns)
 foreach iterm $port_pins {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
   set y [um $y]
   set edge_y [expr {$y > $band_middle ? $band_y1 - $row_clearance : $band_y0 + $row_clearance}]
-  set branch_net [add_buffer clock_[$inst getName] sg13g2_buf_8 $trunk_net [um $x] $edge_y]
+  set master [expr {abs($y - $edge_y) > 100.0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set branch_net [add_buffer clock_[$inst getName] $master $trunk_net [um $x] $edge_y]
   $iterm connect $branch_net
 }
 
@@ -170,8 +169,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # delay chains ahead of the registers' root and the gates' root, so that the mean arrival of each
-# group meets the partitions' pins plus the partitions' own insertion delay: delay cells while the gap
-# exceeds half of one, then buffers, each kept only if it brings the group nearer
+# group meets the partitions' registers (their pins' mean arrival plus their registers' mean latency):
+# delay cells while the gap exceeds half of one, then buffers, each kept only if it brings the group nearer
 proc top_latencies {{group all}} {
   set latencies {}
   foreach pin [get_pins -quiet [all_registers -clock_pins -clock clk]] {
@@ -278,6 +277,7 @@ puts $figures "register_mean_latency_ns [format %.3f $register_mean]"
 puts $figures "skew_ns [format %.3f $skew]"
 puts $figures "partition_pin_latency_ns [join [lmap value $port_arrivals {format %.3f $value}]]"
 puts $figures "partition_insertion_ns [format %.3f $port_latency]"
+puts $figures "partition_pin_transition_ns [join [lmap iterm $port_pins {format %.3f [get_property [get_pins [[$iterm getInst] getName]/clk] slew_max_rise]}]] against $port_pin_transition"
 puts $figures "balance_ns [format %.3f $balance]"
 puts $figures "allocator_mean_latency_ns [format %.3f [mean [top_latencies alloc]]]"
 puts $figures "other_mean_latency_ns [format %.3f [mean [concat [top_latencies ungated] [top_latencies gated]]]]"
