@@ -984,8 +984,9 @@ the load that the IR limit below is stated for.
      - 404.73 mW, 337.3 mA a rail
      - 505.91 mW, 421.6 mA a rail
 
-Release 1.2 (d957751) measured 406.17 mW and release 1.3 (fcecbfb)
-404.63 mW, each partition at 85.97 mW, within the same budget.
+Release 1.2 (d957751) measured 406.17 mW, release 1.3 (fcecbfb)
+404.63 mW and release 1.4 (5e030a2) 404.95 mW, each partition at
+85.97 mW, within the same budget.
 
 The plan's estimate was 320 mW (SRAMs 128 mW, clocks 115 mW, data 70 mW),
 21% below the measured power. The SRAMs (132.7 mW) and the clock networks

@@ -477,3 +477,21 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0, 0
      - 0, 0
      - 650,736 (partition), 543,710 (top)
+   * - the top's tree balanced to the partitions' registers, views at the delivered clock transition, scratch build on release 1.3's partition, 8 threads (``clock_balance.rst``)
+     - 5e030a2
+     - finishing, flat timing, clock tree and slew
+     - +0.050 (top, flow), +0.050 (flat)
+     - 0.00
+     - +0.031 (top), +0.006 (flat, fast)
+     - 0
+     - 0
+     - 
+   * - release 1.4: ``make signoff`` on a clean clone, the top of the balanced-tree build (``signoff_release_1_4.rst``)
+     - 5e030a2
+     - GDS, views, sign-off (partition PASS, top OPEN on the aspect goal alone), flat timing, clock tree and slew, gate simulations, drop, power virus
+     - +0.092 (partition, sign-off), +0.050 (top, flow and sign-off), +0.050 (flat), extracted
+     - 0.00
+     - +0.006 (partition), +0.031 (top), +0.006 (flat, fast)
+     - 0, 0
+     - 0, 0
+     - 650,736 (partition), 544,864 (top)

@@ -579,6 +579,30 @@ west (x = 1,567 um).
 
    ``rtr_top``, release 1.3, 1.25 times the virus (495.5 mW).
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 (``make signoff`` at 5e030a2) was solved the same way in its
+build folder after the release run, with ``make ir-virus`` and then ``make
+ir-virus IR_VIRUS_LABEL=" (release 1.4, 1.25 x power virus)"``:
+
+::
+
+   rtr_port 1.4:  105.5 mW, VDD 3.42 mV at sw_rd_data[51] (820.4, 45.9), VSS 3.52 mV at clkload32 (3115.0, 56.3)
+   rtr_top 1.4:   495.6 mW (1.25 x 396.5 mW), VDD 9.85 mV at ANTENNA_13 (1942.8, 1568.7), VSS 9.97 mV at wire19333 (1936.8, 1565.2)
+
+The partition is that of release 1.2 and reads the same. The top keeps the
+placement and grid of release 1.3, and its worst points on both rails are
+now at the band's north edge under the corridors' column.
+
+.. figure:: rtr_port_ir_1p25_virus_release_1_4.png
+
+   ``rtr_port``, release 1.4, 1.25 times the virus (105.5 mW).
+
+.. figure:: rtr_top_ir_1p25_virus_release_1_4.png
+
+   ``rtr_top``, release 1.4, 1.25 times the virus (495.6 mW).
+
 Runs
 ~~~~
 

@@ -15,16 +15,16 @@ rtr_port,timed_endpoints,35226
 rtr_port,wire_length_um,2.73549e+06
 rtr_top,bench_port_flits_per_cycle,0.9997
 rtr_top,bench_transit_cycles,9
-rtr_top,cell_area_um2,543710
+rtr_top,cell_area_um2,544864
 rtr_top,core_area_um2,9.32998e+06
 rtr_top,die_area_um2,9.78178e+06
-rtr_top,excepted_endpoints,372
+rtr_top,excepted_endpoints,368
 rtr_top,exceptions,13
-rtr_top,hold_slack_ns,0.042389
+rtr_top,hold_slack_ns,0.030834
 rtr_top,max_delays_ns,7.41
 rtr_top,period_ns,7.41
-rtr_top,power_mw,404.626
-rtr_top,setup_slack_ns,0.052164
+rtr_top,power_mw,404.951
+rtr_top,setup_slack_ns,0.05025
 rtr_top,synth_cells,27869
-rtr_top,timed_endpoints,28037
-rtr_top,wire_length_um,3.29896e+06
+rtr_top,timed_endpoints,28035
+rtr_top,wire_length_um,3.29463e+06

@@ -13,42 +13,40 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ![rtr_top after routing](runs/rtr_top_route.png)
 
-The top of release 1.3 (`make signoff` at fcecbfb), drawn from its final
+The top of release 1.4 (`make signoff` at 5e030a2), drawn from its final
 DEF with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit fcecbfb, built by `make signoff` on a clean clone
-beside the checkout. Its partition stages were those of release 1.2, taken
-by their content hashes, and its top stages came from a scratch build with
-the same inputs (record:
-[runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)). **The
-partition `rtr_port` is signed off (SIGNOFF PASS, 29 checks). The top
-`rtr_top` reads SIGNOFF OPEN with 29 checks passed: every check
-passes, timing included, and only the outline's aspect goal stays open,
-because the locked limit names figures that the sign-off does not
-measure. The project's flat timing of both levels still fails.**
+Release 1.4 is commit 5e030a2, built by `make signoff` on a clean clone
+beside the checkout. Its partition stages were those of releases 1.2 and
+1.3, taken by their content hashes, with the partition's views written
+again, and its top stages came from a scratch build with the same inputs
+(records: [runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst),
+[runs/clock_balance.rst](runs/clock_balance.rst)). **The partition
+`rtr_port` is signed off (SIGNOFF PASS, 29 checks). The top `rtr_top`
+reads SIGNOFF OPEN with 29 checks passed: every check passes, timing
+included, and only the outline's aspect goal stays open, because the
+locked limit names figures that the sign-off does not measure. Every
+project check passes, flat timing of both levels included, and `make
+signoff` reported no failed step.**
 
-- `rtr_port`: SIGNOFF PASS. Setup +0.092 ns and hold +0.006 ns after two
-  rounds of the repair on extracted parasitics, with a buffer beside each
-  SRAM input that came near its slew limit
+- `rtr_port`: SIGNOFF PASS. Setup +0.092 ns and hold +0.006 ns, the
+  layout of releases 1.2 and 1.3
   ([runs/eco_repair.rst](runs/eco_repair.rst)).
-- `rtr_top`: SIGNOFF OPEN. Setup +0.052 ns and hold +0.042 ns, against
-  -0.378 ns on 178 endpoints in release 1.2. Placement now sees the
-  allocator's registers 1.0 ns late, as the tree will clock them, and the
-  top's repair on extracted parasitics takes three rounds
-  ([runs/rtr_top_allocator_loop.rst](runs/rtr_top_allocator_loop.rst)).
-  The port skew passes (0.309 ns against 0.5 ns), since no scan chain
-  starts or ends on an allocator register any more.
-- The project's own checks pass but `make flat-timing`, which times both
-  levels in one session: setup -0.051 ns at the slow corner in `func` and
-  `mbist`, from a far partition's switch request register
-  (`u_port0/sw_req_len[7]`) into the allocator, and hold -0.034 ns at the
-  fast corner on `ej_data` outputs in every mode.
+- `rtr_top`: SIGNOFF OPEN on the aspect goal alone. Setup +0.050 ns and
+  hold +0.031 ns; port skew 0.359 ns against 0.5 ns.
+- Flat timing now passes in every mode and corner (setup +0.050 ns, hold
+  +0.006 ns; release 1.3 -0.051 ns and -0.034 ns). The top's tree now
+  meets the partitions' registers, not a point 0.39 ns before them, and the
+  partition's views are written at the clock-pin transition that the top
+  delivers, which its outer partitions' larger branch buffers keep near
+  0.16 ns ([runs/clock_balance.rst](runs/clock_balance.rst)).
 
-Releases 1.2 (d957751), 1.1 (0a0b9bc) and 1.0 (514a811) are recorded in
+Releases 1.3 (fcecbfb), 1.2 (d957751), 1.1 (0a0b9bc) and 1.0 (514a811) are
+recorded in [runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst),
 [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst),
 [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst) and
 [runs/signoff_release_1_0.rst](runs/signoff_release_1_0.rst).
@@ -70,10 +68,10 @@ reference model (dc4014d).
 
 ## Targets and results
 
-Figures are from release 1.3 (`make signoff` at fcecbfb on a clean clone,
+Figures are from release 1.4 (`make signoff` at 5e030a2 on a clean clone,
 its partition's stages those of release 1.2 and its top's stages from a
 scratch build with the same inputs;
-[runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)) unless the
+[runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)) unless the
 row names another run. Slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and 220 ps of setup uncertainty; hold is at the fast corner. Placement
 slack uses ideal clocks, the later stages propagated clocks, and the final
@@ -90,15 +88,15 @@ figures extracted parasitics.
 | partition outline | 1,774,600 um2 | 3,667.68 x 483.84 um, 1,774,570 um2 | partition sign-off |
 | top outline | 9,782,000 um2, aspect 1.35 to 1.45 | 3,708.00 x 2,638.02 um, 9,781,778 um2, aspect 1.406 (the aspect goal itself errors) | top sign-off |
 | placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top +0.342 ns, with the allocator's clock pins 1.0 ns late | flow |
-| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.543 ns at a register on the allocator's root, which is 1.0 ns late on purpose; the top's own registers 3.070 to 4.543 ns (over its share), partitions 2.48 to 2.54 ns of their own | `make clock-tree` |
+| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.867 ns at a register on the allocator's root, which is 1.0 ns late on purpose; the top's own registers 3.535 to 4.867 ns (over its share), partitions 2.48 to 2.51 ns of their own | `make clock-tree` |
 | global route | no overflow | partition 0, top 0 | flow |
 | detailed route | 0 DRC, 0 antenna, no Metal4 in the corridor | 0, 0 and 0 at both levels; sign-off drc, lvs, routing and antenna pass at both | flow, both sign-off runs |
 | routed slack, partition | 0 | setup +0.092 ns, hold +0.006 ns (flow +0.079 ns, +0.006 ns) | partition sign-off |
-| routed slack, top | 0 | setup +0.052 ns, hold +0.042 ns (flow the same) | top sign-off |
-| port skew, top | 0.5 ns from the mean arrival | 0.309 ns at the slow corner (`ej_data[57]`) | top sign-off |
-| flat timing, both levels | 0 | setup -0.051 ns at slow in func and mbist (TNS -0.081 ns), shift met; hold -0.034 ns at fast in every mode (TNS -0.653 ns) on `ej_data` outputs | `make flat-timing` |
-| power | 505.9 mW budget (1.25 times the power virus) | 404.63 mW (partitions 85.97 mW each, alone); power virus 396.40 mW | top sign-off; `make virus-report` |
-| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 3.00 mV (VDD), 3.01 mV (VSS); top 8.50 mV (VDD), 8.16 mV (VSS); at 1.25 times the power virus: partition 3.42 / 3.52 mV, top 10.50 / 10.10 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
+| routed slack, top | 0 | setup +0.050 ns, hold +0.031 ns (flow the same) | top sign-off |
+| port skew, top | 0.5 ns from the mean arrival | 0.359 ns at the slow corner (`timeout[11]`) | top sign-off |
+| flat timing, both levels | 0 | setup +0.050 ns at slow in func and mbist, shift +6.060 ns; hold +0.006 ns at fast in every mode | `make flat-timing` |
+| power | 505.9 mW budget (1.25 times the power virus) | 404.95 mW (partitions 85.97 mW each, alone); power virus 396.50 mW | top sign-off; `make virus-report` |
+| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 3.00 mV (VDD), 3.01 mV (VSS); top 7.96 mV (VDD), 8.04 mV (VSS); at 1.25 times the power virus: partition 3.42 / 3.52 mV, top 9.85 / 9.97 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
 | partition sign-off | SIGNOFF PASS | **PASS** (29 pass) | partition sign-off |
 | top sign-off | SIGNOFF PASS | OPEN (29 pass; only the aspect goal open, whose limit names figures that the sign-off does not measure) | top sign-off |
 
@@ -107,18 +105,18 @@ The project's own checks on the final databases and netlists
 
 | check | result |
 |---|---|
-| `make flat-timing` | FAIL: setup -0.051 ns at slow in func and mbist (TNS -0.081 ns; shift met, +6.055 ns), from `u_port0`'s switch request registers into the allocator; hold -0.034 ns at fast in every mode (TNS -0.653 ns), on `ej_data` outputs |
-| `make clock-tree` | PASS: 4.543 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.070 to 4.543 ns, over their planned 2.0 ns share |
+| `make flat-timing` | PASS: setup +0.050 ns at slow in func and mbist (shift +6.060 ns); hold +0.006 ns at fast, +0.067 ns at typ, +0.074 ns at slow |
+| `make clock-tree` | PASS: 4.867 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.535 to 4.867 ns, over their planned 2.0 ns share |
 | `make clock-slew` | PASS in every mode and corner |
 | `make scan-sim` | PASS: 4 chains of the partition, 21 chains of the top, 0 failing |
 | `make reset-sim` | PASS at both levels |
 | `make mbist-sim` | PASS: `BIST_STATUS` 0x0000000f about 1,587 cycles after the start; `u_port0` busy for 1,555 cycles; refused starts on an enabled and a busy port. With one SRAM data bit tied to 0 (`MBIST_ARGS="--break-sram 5"`, run after `make signoff` on the same build) it read 0x000000ff and failed, as it must |
-| `make ir` | partition 2.53 / 2.51 mV (VDD / VSS) at 79.8 mW; top 7.99 / 7.53 mV at 354.0 mW |
+| `make ir` | partition 2.53 / 2.51 mV (VDD / VSS) at 79.8 mW; top 7.36 / 7.40 mV at 354.0 mW |
 | `make check-grid` | PASS at both levels |
 | `make check` | PASS |
 | `make views` | PASS: both levels' views in `build/views`, each GDS read with 0 errors |
-| `make virus-report` | PASS: 396.40 mW on the final netlists (partitions 84.0 to 84.4 mW, the top's own cells 59.5 mW), 330.3 mA a rail |
-| `make ir-virus` | run after `make signoff` on the same build: release 1.3 at 1.25 times the power virus (495.5 mW): partition 3.42 / 3.52 mV, top 10.50 / 10.10 mV (VDD / VSS), limit 15 mV; release 1.2 10.31 / 10.05 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
+| `make virus-report` | PASS: 396.50 mW on the final netlists (partitions 84.0 to 84.4 mW, the top's own cells 59.6 mW), 330.4 mA a rail |
+| `make ir-virus` | run after `make signoff` on the same build: release 1.4 at 1.25 times the power virus (495.6 mW): partition 3.42 / 3.52 mV, top 9.85 / 9.97 mV (VDD / VSS), limit 15 mV; release 1.3 10.50 / 10.10 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
 
@@ -139,10 +137,13 @@ memory BIST on the final netlists with its failing cases, and the
 integration notes ([doc/integration.rst](doc/integration.rst)). The
 partition is signed off, and every check of the top's sign-off passes:
 setup and hold, port skew, drc, lvs, antenna, electrical and drop among
-them. Every top port has its buffer, the link ports' in rows in the side
-margins; the outlines meet their area goals. The drop analyses of the flow
-and the sign-off agree, and `make ir-virus` draws both levels at 1.25
-times the power virus.
+them. Every project check passes, flat timing of both levels in every mode
+and corner included. The top's registers are balanced to the partitions'
+registers, and the partition's views carry the clock-pin transition that
+the top delivers. Every top port has its buffer, the link ports' in rows in
+the side margins; the outlines meet their area goals. The drop analyses of
+the flow and the sign-off agree, and `make ir-virus` draws both levels at
+1.25 times the power virus.
 
 Open:
 
@@ -150,31 +151,16 @@ Open:
   the sign-off does not measure, so the top's sign-off reads SIGNOFF OPEN
   on that one item (pending row `rtr_top:goals:outline_aspect`). The
   outline's aspect is 1.406, within 1.35 to 1.45.
-- Flat timing (`make flat-timing`, both levels in one OpenSTA session)
-  fails. Setup misses by 0.051 ns (TNS -0.081 ns) at the slow corner on
-  four allocator endpoints, three of them in the reservations' arbiters,
-  all from `u_port0`'s switch request register `sw_req_len[7]`; the top's
-  sign-off, timing the partition through its Liberty view, meets them. The
-  view puts that pin 3.601 ns after the partition's clock pin, and the
-  flat run 3.689 ns (2.358 ns of the partition's tree, 0.707 ns from clock
-  to Q, 0.624 ns through the output `buf_2` onto 151 fF of corridor wire),
-  so the top's sign-off reads this path 0.09 ns better than flat timing;
-  the cause of the difference was not traced. Hold misses by 0.034 ns (TNS
-  -0.653 ns) at the fast corner on `ej_data` outputs in every mode: the
-  flat run counts their budgets from the mean arrival over every register
-  (1.435 ns at the fast corner, at a partition register), while the
-  registers that drive them are clocked at 1.198 ns. The top's sign-off
-  counts from its own registers and meets the same outputs by 0.066 ns.
-  Holding the top's registers to the partitions' arrival at the fast
-  corner as well as the slow one, or a hold margin on these outputs, was
-  not tried.
-- The top's margin is small (+0.052 ns of setup). The allocator's
-  one-cycle decision is as deep as before, and the far partitions' switch
-  outputs reach it through `buf_2` port buffers over the corridors. The
-  release's top tree and global route ran on 4 threads; rebuilt from its
-  placement on the Makefile's default of 8, the tree, global route,
-  detailed route and first eco round came out byte for byte the same
-  ([runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)).
+- The margins are small: the top's setup +0.050 ns (inside the
+  allocator's one-cycle decision) and hold +0.031 ns, the partition's hold
+  +0.006 ns, and flat hold +0.006 ns. The insertion through the hierarchy
+  is 4.867 ns against 5.1 ns, since the allocator's root is 1.0 ns after
+  the partitions' registers.
+- Each partition view is written for one clock-pin transition (0.16 ns at
+  the slow corner), while the inner partitions' pins see about 0.09 ns, so
+  the top's sign-off reads their boundary paths about 0.03 ns apart from
+  flat timing, which reads each pin's own transition
+  ([runs/clock_balance.rst](runs/clock_balance.rst)).
 - The eco stage places each SRAM pin buffer toward the partition's middle,
   inside the SRAM, and the legalizer moves it to the logic's side; the
   corrected start was checked in a scratch session but is not in the flow
