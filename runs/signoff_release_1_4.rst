@@ -10,8 +10,9 @@ unchanged by its content hash. That scratch build had taken the
 partition's stages of release 1.3, whose inputs had not changed, and wrote
 the partition's views again, since their script had changed. It then built
 the top from the tree on, on release 1.3's placement, which its inputs
-left unchanged. The release's ``final.odb`` of the top has the same MD5 sum
-as the scratch build's (80b487c3...).
+left unchanged. The release run rebuilt none of the top's stages up to
+finishing, so its ``final.odb`` is the scratch build's file; the top was
+not rebuilt a second time to check that it repeats.
 
 Against release 1.3 the top's tree meets the partitions' registers instead
 of a point 0.39 ns before them, the outer partitions' clock branches have
