@@ -941,8 +941,11 @@ clock pins and cross the whole one-cycle decision, while the paths that
 these registers start had more than 1.1 ns to spare. The link ports'
 budgets count from the mean arrival at the top's registers, and the links
 run from the die pins straight into the partitions, so the rest of the
-top's registers stay at the partitions' mean, and the offset moves that
-mean by about 0.19 ns.
+top's registers stay at the partitions' mean. The offset moves the top's
+mean by about 0.17 ns. In release 1.4 the delay chain of the other
+registers' root also ended 0.16 ns after its target, since its delay cells
+come in steps of about 0.55 ns, so the tree stage put the top's mean
+0.30 ns after the partitions'.
 
 The SRAMs' clock pins are taken from an earlier point of the partition's
 tree than the registers. This gives the 5.3 ns read from edge 5 to edge 6
