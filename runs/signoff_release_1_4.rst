@@ -11,8 +11,16 @@ partition's stages of release 1.3, whose inputs had not changed, and wrote
 the partition's views again, since their script had changed. It then built
 the top from the tree on, on release 1.3's placement, which its inputs
 left unchanged. The release run rebuilt none of the top's stages up to
-finishing, so its ``final.odb`` is the scratch build's file; the top was
-not rebuilt a second time to check that it repeats.
+finishing, so its ``final.odb`` is the scratch build's file.
+
+After the release, the top was built again from the release's placement in
+a clean clone at 580fb1a (``make finish-top``, the Makefile's 8 threads),
+with the partition's files of the release. Its ``6_grt.odb``,
+``7_route.odb``, three eco databases and ``final.odb`` have the same MD5
+sums as the release's (final 80b487c3...), and every stage line read the
+same. Its ``5_cts.odb`` differs in 9 bytes within one placement buffer's
+record (``place16410``), which the global route, written from it, does not
+carry.
 
 Against release 1.3 the top's tree meets the partitions' registers instead
 of a point 0.39 ns before them, the outer partitions' clock branches have
