@@ -6,9 +6,9 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundary, the clock and power plans,
 and the protocol's hazards. Each row is a fault shown on such a case, with
 its fix and the test or run that covers it. Rows 14 to 19 were found in a
-second reading of the corrected plan, and rows 20 to 25 in the first
-routing and sign-off of both levels, and rows 26 to 29 in their closure. Bench runs are named as in the
-Henna-RTR specification, section "Verification".
+second reading of the corrected plan, rows 20 to 25 in the first routing
+and sign-off of both levels, and rows 26 to 29 in their closure. Bench runs
+are named as in the Henna-RTR specification, section "Verification".
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +60,8 @@ Henna-RTR specification, section "Verification".
        80 packets, and output VC selection spreads a class.
      - ``onevc``
    * - 5
-     - Our core resets while the neighbor's VC 0 holds 40 of our
-       acknowledged flits. Credits return to 64, so 104 flits meet 64
+     - A core resets while its neighbor's VC 0 holds 40 flits that the
+       core sent and had acknowledged. Credits return to 64, so 104 flits meet 64
        slots. A packet cut by the neighbor's reset continues without a
        head.
      - serious
@@ -95,7 +95,8 @@ Henna-RTR specification, section "Verification".
        utilization.
      - serious
      - Area estimated from the flip-flop count and the outline derived from
-       it at 53%, to be replaced by measured figures.
+       it at 53%, then replaced by the measured figures of the frozen RTL
+       (specification, RTL freeze).
      - trial synthesis, placement of ``rtr_port``
    * - 9
      - A 200 um Metal4 corridor (about 354 usable tracks) cannot carry the
@@ -184,7 +185,7 @@ Henna-RTR specification, section "Verification".
        against its 12 mV share.
      - moderate
      - North and south margins of 60 um with buses of at least 25 um, and
-       200 um of strap per rail.
+       200 um of strap per rail (244 um drawn since the corridor straps).
      - IR map of ``rtr_top``
    * - 20
      - The global router closes a hardened block's layer that lies between
@@ -194,7 +195,7 @@ Henna-RTR specification, section "Verification".
      - serious
      - The top's flow reads the abstract without its Metal5 obstruction
        and draws Metal5 over each partition as an obstruction of its own.
-     - ``runs/rtr_top_congestion.rst``
+     - run record "Congestion of the top's global route"
    * - 21
      - Every wire between the partitions' switch ports and the band's logic
        enters the band in the corridor's 320 um column, so about 1,600 nets
@@ -203,7 +204,8 @@ Henna-RTR specification, section "Verification".
      - serious
      - The band is 520 um, set by that count, and the outline follows at
        the same die ratio.
-     - ``runs/rtr_top_congestion.rst``, the top's global route
+     - run record "Congestion of the top's global route", the top's
+       global route
    * - 22
      - Hold repair at the top put buffers on the link nets, whose 20 um
        margin has no rows, so each buffer stood in the band and its route
@@ -236,9 +238,12 @@ Henna-RTR specification, section "Verification".
      - The top's static drop reaches 17.2 mV on VDD at the band's south
        edge under the corridor, against 12 mV, with the band at 520 um.
      - serious
-     - None yet. The band's mesh over the allocator and crossbar needs to
-       be denser.
-     - sign-off ``ir`` (open), IR map of ``rtr_top``
+     - Two pairs of 20 um straps over the corridors' column, on TopMetal2
+       from bus to bus and on TopMetal1 in the band, a 3.2 um Metal5 pair
+       inside each long edge of the band, and every TopMetal2 strap ending
+       2.5 um short of the inner bus and reaching its own bus on TopMetal1.
+     - sign-off ``ir`` (release 1.4: 7.96 mV on VDD, 8.04 mV on VSS),
+       ``make ir-virus``, IR map of ``rtr_top``
    * - 26
      - The top's clock gates were sinks of the registers' tree, and the
        builder does not balance through a gate, so the 497 registers behind
@@ -246,8 +251,8 @@ Henna-RTR specification, section "Verification".
      - moderate
      - The gates hang on a root of their own with its own delay chain,
        balanced to the same mean as the registers' root.
-     - the top's clock tree (``runs/rtr_top_allocator_loop.rst``), sign-off
-       ``clocks``
+     - the top's clock tree (run record "Top setup: the allocator's
+       one-cycle decision"), sign-off ``clocks``
    * - 27
      - The shift mode left ``rst_n`` and ``presetn`` free, so the reset
        bypass of test mode was timed to ``u_regs.counters[73]`` against the
@@ -273,4 +278,5 @@ Henna-RTR specification, section "Verification".
      - serious
      - A repair on the extracted parasitics after detailed routing, followed
        by a new global and detailed route (the ``eco`` stage).
-     - ``runs/eco_repair.rst``, both levels' final figures
+     - run record "Repair after detailed routing", both levels' final
+       figures

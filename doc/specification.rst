@@ -627,8 +627,9 @@ measures them.
      - 1,742,270
 
 The partition's core is 3,658.08 x 476.28 um and its outline, with 4.80 um
-and 3.78 um core margins, 3,667.68 x 483.84 um (1.775 mm2). Placed, it holds
-543,219 um2 of cells and the SRAMs at 53.3% of the core.
+and 3.78 um core margins, 3,667.68 x 483.84 um (1.775 mm2). Placed, the
+partition of release 1.4 holds 545,450 um2 of cells and the SRAMs at 53.4%
+of the core.
 
 Outline
 ~~~~~~~
@@ -700,8 +701,8 @@ um of band height at the 0.42 um pitch, so the band needs about 500 um, and
 521.64 um with its keep-outs. The top's 431,609 um2 of cells (after scan,
 before repair) then fill 23% of the band. A band of 245.7 um, sized by area
 at 60% row utilization, gave about 790 tracks and left 71,567 overflows on
-Metal3 after three extra global-routing iterations
-(``runs/rtr_top_congestion.rst``).
+Metal3 after three extra global-routing iterations (run record
+"Congestion of the top's global route").
 
 Partition
 ~~~~~~~~~
@@ -1091,7 +1092,8 @@ Every TopMetal2 strap stops 2.5 um short of the inner bus and reaches its
 own bus on TopMetal1. A VDD strap drawn into the inner bus on TopMetal2
 alone is joined in metal, but the solver that sign-off uses then held every
 VDD strap about 10 mV above the south bus and fed VDD from the north taps
-only (``runs/rtr_top_ir.rst``).
+only (run record "Static drop of both levels: the analyses reconciled and
+the top's grid").
 
 Drop in the top
 ~~~~~~~~~~~~~~~
@@ -1161,28 +1163,28 @@ the database, and solve without Liberty in the session.
      - VSS
      - limit
      - worst place
-   * - partition, release
+   * - partition, release a922ff1
      - sign-off
      - 86.12 mW
      - 3.36 mV
      - 2.98 mV
      - 7.2 mV
      - north edge over the input buffer's stack
-   * - partition, release
+   * - partition, release a922ff1
      - ``make ir``
      - 80.2 mW
      - 2.96 mV
      - 2.56 mV
      - 7.2 mV
      - the same place (``_30553_``)
-   * - top, release
+   * - top, release a922ff1
      - sign-off
      - 404.73 mW
      - 17.2 mV
      - 11.3 mV
      - 12 mV
      - the corridor's column at the band's edges
-   * - top, release
+   * - top, release a922ff1
      - ``make ir``
      - 353.8 mW
      - 15.6 mV
@@ -1203,14 +1205,35 @@ the database, and solve without Liberty in the session.
      - 6.90 mV
      - 12 mV
      - the band west of its center (871.7, 1212.9)
+   * - partition, release 1.4 (5e030a2)
+     - sign-off
+     - 85.97 mW
+     - 3.00 mV
+     - 3.01 mV
+     - 7.2 mV
+     - not recorded
+   * - top, release 1.4 (5e030a2)
+     - sign-off
+     - 404.95 mW
+     - 7.96 mV
+     - 8.04 mV
+     - 12 mV
+     - the band's north edge beside the corridors' column (``ANTENNA_13``, ``wire19335``)
+   * - top, release 1.4 (5e030a2)
+     - ``make ir``
+     - 354.0 mW
+     - 7.36 mV
+     - 7.40 mV
+     - 12 mV
+     - not recorded
 
-At the release the partition meets its share, and the top missed its share
-at the corridor's column and on every VDD strap south of the band. With the
-grid above, scaling the drop by power puts the top's worst at about 7.9 mV
-at the sign-off's power, against 12 mV. The sign-off's ``ir`` has read the
-routed new grid only with the top's own cells as load, at 4.87 mV against
-8.05 mV on the grid of 0a77407. ``runs/rtr_top_ir.rst`` holds the comparison of the two
-analyses and the maps of both levels before and after.
+In release a922ff1 the partition met its share, and the top missed its
+share at the corridor's column and on every VDD strap south of the band.
+The grid above removed both. In release 1.4 the sign-off reads 7.96 mV on
+VDD and 8.04 mV on VSS in the top and 3.00 mV and 3.01 mV in the
+partition, within 12 mV and 7.2 mV. The run record "Static drop of both
+levels: the analyses reconciled and the top's grid" compares the two
+analyses and holds the maps of both levels before and after.
 
 Drop at the budget power
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1255,12 +1278,14 @@ Release 1.1, whose side margins carry TopMetal1 pairs, reads 3.40 / 3.53 mV
 (VDD / VSS) in the partition at 105.4 mW and 9.34 / 10.04 mV in the top at
 496.0 mW, and release 1.2 reads 3.42 / 3.52 mV at 105.5 mW and
 10.31 / 10.05 mV at 497.4 mW, at the band's edges under the corridor's
-column (``runs/rtr_top_ir.rst``).
+column. Release 1.3 reads 3.42 / 3.52 mV and 10.50 / 10.10 mV at
+495.5 mW, and release 1.4 3.42 / 3.52 mV and 9.85 / 9.97 mV at 495.6 mW,
+within 9.0 mV and 15 mV. The runs are recorded in "Static drop of both
+levels: the analyses reconciled and the top's grid".
 
 In release 1.0 the worst partition cell sees at most 8.6 mV on VDD and
 9.3 mV on VSS, counting the top's drop at the partition's supply pins,
-against 24 mV for both levels together. The runs are recorded in
-``runs/rtr_top_ir.rst``.
+against 24 mV for both levels together.
 
 Resets
 ------

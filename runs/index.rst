@@ -488,10 +488,19 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
    * - release 1.4: ``make signoff`` on a clean clone, the top of the balanced-tree build (``signoff_release_1_4.rst``)
      - 5e030a2
-     - GDS, views, sign-off (partition PASS, top OPEN on the aspect goal alone), flat timing, clock tree and slew, gate simulations, drop, power virus
+     - GDS, views, sign-off (partition PASS, top OPEN on the aspect goal alone), flat timing, clock tree and slew, gate simulations, drop, power virus, drop at 1.25 times the virus
      - +0.092 (partition, sign-off), +0.050 (top, flow and sign-off), +0.050 (flat), extracted
      - 0.00
      - +0.006 (partition), +0.031 (top), +0.006 (flat, fast)
      - 0, 0
      - 0, 0
      - 650,736 (partition), 544,864 (top)
+   * - release 1.4's top built again from its placement on a clean clone, ``make finish-top``, 8 threads, databases byte-identical from global route on (``signoff_release_1_4.rst``)
+     - 580fb1a
+     - finishing
+     - +0.050
+     - 0.00
+     - +0.031
+     - 0
+     - 0
+     - 544,864 (top)

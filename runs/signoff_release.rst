@@ -148,7 +148,7 @@ The top's own registers are balanced to the partitions' registers, so
 they sit at 3.9 ns, over the top's planned 2.0 ns; the partitions' clock
 pins are at 1.24 to 1.32 ns.
 
-The strict antenna deck (``make antenna-strict``) on both GDS, 533 s for
+The strict antenna deck (``make antenna-strict``, removed in 92b7713) on both GDS, 533 s for
 the partition's::
 
    rtr_port: antenna: 30 markers, 30 above a ratio of 220   (6 gates at the retry buffer's SRAM, up to 255.7)
