@@ -218,6 +218,94 @@ from its pin. A form that takes the side from the SRAM's own outline was
 tried on the same routed database, in a session that stopped after
 legalization: the nine buffers started 42 um from their pins on the
 logic's side (y = 425.43 um and 60.19 um) and were legalized to the same
-places as in the run above. It is not in the flow, because any change to
-the stage's script runs both partition rounds again (80 minutes), so the
-start location toward the middle stands as a known weakness of the step.
+places as in the run above. That form is in the flow from 06b435a, and in
+the trial below the buffers started at y = 425.56 um and 60.06 um.
+
+Clock nets without parasitics
+-----------------------------
+
+Every round read its extracted parasitics with about a thousand warnings
+of one kind, at both levels::
+
+   [WARNING STA-1652] build/rtr_port/eco_slow.spef line 81766, pin sram_clock_1_0:14 not found.
+   [WARNING STA-1652] /var/cache/henna-rtr/s8b/rtr_top/eco_1_slow.spef line 80470, pin clknet_0_pclk_split_10:6 not found.
+
+The trees' own buffers share their names with the nets that they drive
+(``sram_clock_1_0``, ``stack_clock_0_side``,
+``clknet_0_stack_clock_1_south_split_5``). The SPEF reader takes an
+internal node such as ``sram_clock_1_0:14`` for pin ``14`` of the instance
+of that name, fails to find it and drops the node, so 41 clock nets of the
+partition and 12 of the top were timed in the eco rounds with little more
+than their pin loads. The finishing stage renames those buffers before its
+own extraction (``buffers renamed apart from their nets: 41``), so the
+final figures and the sign-off were right, and only the repair saw an
+early clock. On release 1.4's partition, read in sessions of their own at
+the fast corner:
+
+.. list-table:: ``rb_wr_data[50]`` to ``u_retry_hi.u_macro/A_DIN[18]``, hold at the fast corner
+   :header-rows: 1
+
+   * - database and parasitics
+     - ``sram_clock_1_0`` load
+     - ``A_CLK`` arrival
+     - slack
+   * - ``7_eco_1.odb``, the second round's extraction
+     - 0.019 pF
+     - 0.724 ns
+     - +0.052 ns
+   * - ``final.odb``, the final extraction
+     - 0.058 pF
+     - 0.793 ns
+     - +0.006 ns
+
+The path lay just above the round's 0.05 ns hold margin, so the repair
+left it, and the SRAM's clock arrived 0.07 ns later in the final database.
+The four SRAMs' latest clock arrivals, the slow corner's, read 0.04 to
+0.27 ns early in the rounds.
+
+The eco stage now renames the trees' buffers apart from their nets before
+it extracts (06b435a), and stops when a node of the SPEF names no pin
+(``FLW-0097``). Without the renaming, on release 1.4's routed partition,
+the stage stopped as it must::
+
+   [ERROR FLW-0097] 1001 SPEF nodes name no pin, first: [WARNING STA-1652] /var/cache/henna-rtr/s9/out_bad/eco_1_slow.spef line 71079, pin clknet_0_stack_clock_1_north_split_6:98 not found.
+
+With the renaming the same session read the extraction without a
+warning.
+
+A trial of the stage with the renaming on release 1.4's routed partition
+(8 threads) and on its routed top (4 threads, with release 1.4's partition
+views, so only an estimate of the top's stage) gave:
+
+.. list-table:: First round's extraction and final figures
+   :header-rows: 1
+
+   * - level and run
+     - first round, extracted
+     - final
+   * - partition, release 1.4
+     - WNS -0.820 ns, hold +0.007 ns (fast), +0.072 ns (slow)
+     - WNS +0.079 ns, hold +0.006 ns (fast)
+   * - partition, trial
+     - WNS -0.712 ns, hold +0.003 ns (fast), +0.036 ns (slow)
+     - WNS +0.038 ns, hold +0.005 ns (fast), +0.113 ns (slow)
+   * - top, release 1.4
+     - WNS -0.462 ns, hold +0.050 ns (fast)
+     - WNS +0.050 ns, hold +0.031 ns (fast)
+   * - top, trial on 4 threads
+     - WNS -0.385 ns, hold +0.036 ns (fast)
+     - WNS +0.021 ns, hold +0.053 ns (fast)
+
+In the partition's second round the launch and capture clocks of the path
+below matched the final ones within 4 ps. The partition's hold still ended at +0.005 ns,
+now at ``u_tx.out_data[1]`` to ``tx_data[1]``. The clocks of that path
+were the same in the round and in the final database, but its last route
+shortened the data net from 0.090 pF to 0.060 pF, so the register's
+clock-to-output fell by 36 ps and the slack from +0.065 ns to +0.005 ns.
+Over the partition's 3,000 worst hold endpoints, the last route moved the
+slack by at most 0.01 ns at 98% of them, and by -0.06 to +0.04 ns at the
+rest. The partition's last round therefore repairs hold to 0.1 ns, twice
+the margin (5968b55), since flat timing reads the partition's hold paths as
+they stand. About 150 of its endpoints lay below 0.1 ns before that round.
+The top's rounds keep 0.05 ns, since its hold paths end at +0.031 ns or
+more.
