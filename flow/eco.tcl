@@ -147,15 +147,8 @@ unset_case_analysis $test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100 -max_passes 4
-# The partition's last route moves some hold paths by up to 0.06 ns (tx_data[1] from +0.065 to
-# +0.005 ns in a trial of this stage), and flat timing reads those paths as they stand, so its last
-# round repairs hold to twice the margin.
-set hold_margin $eco_hold_margin
-if {$level eq "rtr_port" && $eco_round == $eco_rounds} {
-  set hold_margin [expr {2 * $eco_hold_margin}]
-}
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 $test_ports
 
 # only new and resized cells move: the rest are locked while the placement is legalized
