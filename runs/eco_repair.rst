@@ -304,8 +304,26 @@ shortened the data net from 0.090 pF to 0.060 pF, so the register's
 clock-to-output fell by 36 ps and the slack from +0.065 ns to +0.005 ns.
 Over the partition's 3,000 worst hold endpoints, the last route moved the
 slack by at most 0.01 ns at 98% of them, and by -0.06 to +0.04 ns at the
-rest. The partition's last round therefore repairs hold to 0.1 ns, twice
-the margin (5968b55), since flat timing reads the partition's hold paths as
-they stand. About 150 of its endpoints lay below 0.1 ns before that round.
-The top's rounds keep 0.05 ns, since its hold paths end at +0.031 ns or
-more.
+rest.
+
+A second trial gave the partition's last round a hold margin of 0.1 ns,
+twice the stage's (5968b55), since flat timing reads the partition's hold
+paths as they stand. The round added 169 hold buffers and the final hold
+was +0.096 ns, but its route lengthened the output of a NAND4 on the path
+to ``u_ibuf.g_vc[1].ahead_all[31]``, which had read +0.08 ns::
+
+   eco: 177 cells added, 3 resized
+   eco route: 0 violations, 0 antenna nets after 2 repair rounds
+   final: WNS -0.264 ns, TNS -0.26 ns, hold WNS 0.096 ns at fast, 0.256 ns at slow, insertion 2.630 ns, skew 0.545 ns (extracted), 0 antenna nets
+
+      4    0.181    0.932    0.795    4.175 v _25018_/X (sg13g2_buf_1)
+      8    0.191    0.981    1.024    5.199 v fanout5897/X (sg13g2_buf_1)
+      1    0.074    1.053    1.268    6.467 ^ _25047_/Y (sg13g2_a22oi_1)
+      1    0.107    1.945    1.993    8.460 v _25049_/Y (sg13g2_nand4_1)
+
+The margin went back to 0.05 ns (74f986b). Both misses come from one
+cause: a route after the last repair moves any net whose guides or
+neighbours change, and weak gates on long wires (slews up to 1.95 ns,
+under the library's 2.5 ns limit) turn that into tenths of a nanosecond.
+A tighter slew target in the repairs, or an incremental route that keeps
+untouched wires, would address it; neither was tried.
