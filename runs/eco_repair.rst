@@ -325,5 +325,8 @@ The margin went back to 0.05 ns (74f986b). Both misses come from one
 cause: a route after the last repair moves any net whose guides or
 neighbours change, and weak gates on long wires (slews up to 1.95 ns,
 under the library's 2.5 ns limit) turn that into tenths of a nanosecond.
-A tighter slew target in the repairs, or an incremental route that keeps
-untouched wires, would address it; neither was tried.
+Release 1.4's final partition, read at the slow corner with its extracted
+parasitics, has 1,338 nets whose driver's slew exceeds 0.6 ns, 281 over
+1.0 ns, 48 over 1.5 ns and none over 2.0 ns, among 32,933. A tighter slew
+target in the repairs, or an incremental route that keeps untouched wires,
+would address it. Neither was tried.
