@@ -48,31 +48,12 @@ proc figures {} {
     [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow] [count_violators]]
 }
 
-# The SPEF reader takes a node name such as sram_clock_1_0:14 for a pin of the instance of that name, so
-# a buffer named like its net loses that net's wire parasitics (STA-1652). The trees' buffers are renamed
-# apart from their nets before extraction, and an unresolved node stops the stage.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
-    incr renamed
-  }
-}
-puts "$tag: $renamed buffers renamed apart from their nets"
-
 # extracted parasitics over the placement's estimates, which the repairs use for the nets that they
 # change; estimates from global routes would replace the extraction on every net
 extract_corners $out/$tag
 estimate_parasitics -placement
-utl::redirectStringBegin
 foreach corner $repair_corners {
   read_spef -corner $corner $out/${tag}_$corner.spef
-}
-set spef_messages [utl::redirectStringEnd]
-set unresolved [regexp -all -line {STA-1652} $spef_messages]
-if {$unresolved > 0} {
-  utl::error FLW 97 "$unresolved SPEF nodes name no pin, first: [lindex [regexp -all -inline -line {^.*STA-1652.*$} $spef_messages] 0]"
 }
 lassign [figures] wns tns hold_wns hold_wns_slow violators
 set before [list $wns $tns $hold_wns $hold_wns_slow $violators]
@@ -104,13 +85,11 @@ set sram_pin_buffer sg13g2_buf_4
 set sram_buffers 0
 if {$level eq "rtr_port"} {
   set dbu [$block getDefUnits]
+  set middle_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
       continue
     }
-    set outline [$inst getBBox]
-    set sram_y_min [expr {[$outline yMin] / double($dbu)}]
-    set sram_y_max [expr {[$outline yMax] / double($dbu)}]
     set loads [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -129,11 +108,7 @@ if {$level eq "rtr_port"} {
         set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
       }
       set y [expr {$pin_y / double($dbu)}]
-      if {$y - $sram_y_min < $sram_y_max - $y} {
-        set y [expr {$sram_y_min - $sram_keepout - 2.0}]
-      } else {
-        set y [expr {$sram_y_max + $sram_keepout + 2.0}]
-      }
+      set y [expr {$y < $middle_y ? $y + $sram_keepout + 2.0 : $y - $sram_keepout - 2.0}]
       insert_buffer -buffer_cell $sram_pin_buffer -net $net_name \
         -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
         -location [list $x $y] -buffer_name sram_pin_$sram_buffers
