@@ -218,8 +218,11 @@ from its pin. A form that takes the side from the SRAM's own outline was
 tried on the same routed database, in a session that stopped after
 legalization: the nine buffers started 42 um from their pins on the
 logic's side (y = 425.43 um and 60.19 um) and were legalized to the same
-places as in the run above. That form is in the flow from 06b435a, and in
-the trial below the buffers started at y = 425.56 um and 60.06 um.
+places as in the run above. That form was in the flow from 06b435a to
+d9703d9, and in the trials below the buffers started at y = 425.56 um and
+60.06 um. The flow is back at release 1.4's form (see the end of this
+record), so the start toward the middle stands as a known weakness of the
+step.
 
 Clock nets without parasitics
 -----------------------------
@@ -263,10 +266,10 @@ left it, and the SRAM's clock arrived 0.07 ns later in the final database.
 The four SRAMs' latest clock arrivals, the slow corner's, read 0.04 to
 0.27 ns early in the rounds.
 
-The eco stage now renames the trees' buffers apart from their nets before
-it extracts (06b435a), and stops when a node of the SPEF names no pin
-(``FLW-0097``). Without the renaming, on release 1.4's routed partition,
-the stage stopped as it must::
+From 06b435a to d9703d9 the eco stage renamed the trees' buffers apart
+from their nets before it extracted, and stopped when a node of the SPEF
+named no pin (``FLW-0097``). Without the renaming, on release 1.4's routed
+partition, the stage stopped as it must::
 
    [ERROR FLW-0097] 1001 SPEF nodes name no pin, first: [WARNING STA-1652] /var/cache/henna-rtr/s9/out_bad/eco_1_slow.spef line 71079, pin clknet_0_stack_clock_1_north_split_6:98 not found.
 
@@ -330,3 +333,58 @@ parasitics, has 1,338 nets whose driver's slew exceeds 0.6 ns, 281 over
 1.0 ns, 48 over 1.5 ns and none over 2.0 ns, among 32,933. A tighter slew
 target in the repairs, or an incremental route that keeps untouched wires,
 would address it. Neither was tried.
+
+make signoff at 74f986b
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The corrected stage, with the 0.05 ns margin in every round, went through
+``make signoff`` on a clean clone at 74f986b, with 8 threads and the build
+seeded with release 1.4's stages. Only the partition's eco rounds,
+finishing and views and the top from its tree on were built again. The
+partition's rounds read the lines of the first trial above, and its
+sign-off passed (29 checks, setup +0.068 ns, hold +0.005 ns, 85.91 mW).
+The top's rounds::
+
+   global route: overflow 0, antenna nets 85, WNS -0.505 ns, TNS -71.79 ns, hold WNS 0.089 ns at fast, 0.330 ns at slow
+   eco_1 extracted: WNS -0.364 ns, TNS -4.17 ns, hold WNS 0.047 ns at fast, 0.262 ns at slow, 0 slew or capacitance violators
+   eco_1: 38 cells added, 16 resized
+   eco_2 extracted: WNS -0.098 ns, TNS -0.67 ns, hold WNS 0.059 ns at fast, 0.293 ns at slow, 0 slew or capacitance violators
+   eco_2: 11 cells added, 16 resized
+   eco extracted: WNS -0.072 ns, TNS -0.14 ns, hold WNS 0.042 ns at fast, 0.280 ns at slow, 0 slew or capacitance violators
+   eco: 11 cells added, 14 resized
+   eco route: 0 violations, 0 antenna nets after 1 repair rounds
+   final: WNS -0.159 ns, TNS -0.30 ns, hold WNS 0.066 ns at fast, 0.287 ns at slow, insertion 4.876 ns, skew 3.878 ns (extracted), 0 antenna nets
+
+The top's sign-off read the same miss::
+
+   fail setup/mbist/slow_1p08V_125C: -0.15949 ns (at least 0), u_alloc.g_hungry[0].hungry_slot[2]$_DFF_PN0_/Q to u_alloc.claim_vc_q[9]$_DFFE_PN0N_/D; 7 of 7828 endpoints miss, by 0.3028 ns in all
+
+The third round's repair ended at +0.016 ns on its own estimate, short of
+its 0.1 ns margin, at ``u_alloc.claim_vc_q[9]``, and its route left that
+endpoint at -0.159 ns. Release 1.4
+had ended its third round at +0.050 ns from -0.039 ns at the same point, so
+the restored parasitics did not close the top, and the rounds' spread is
+larger than the margin either way.
+
+.. list-table:: Release 1.4 and make signoff at 74f986b
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (5e030a2)
+     - 74f986b
+   * - partition, sign-off setup / hold
+     - +0.092 / +0.006 ns
+     - +0.068 / +0.005 ns
+   * - top, final setup / hold (flow)
+     - +0.050 / +0.031 ns
+     - -0.159 / +0.066 ns
+   * - top, sign-off
+     - SIGNOFF OPEN, aspect goal alone
+     - setup fails on 7 endpoints
+
+The flow went back to release 1.4's eco script (d9703d9), which rebuilds
+release 1.4's layout. The rounds' clock nets without wire parasitics stay
+a known defect of the stage: the repair works on an early SRAM and tree
+clock, and only the final extraction and the sign-off see the real one.
+The top's sign-off of this run, its flat timing and the project checks
+after it were not read here.

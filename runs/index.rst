@@ -504,3 +504,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0
      - 0
      - 544,864 (top)
+   * - the eco stage with the clock nets' parasitics restored: trials on release 1.4's routed levels, then ``make signoff`` on a clean clone (``eco_repair.rst``)
+     - 06b435a, 5968b55, 74f986b
+     - finishing at both levels, partition sign-off
+     - +0.068 (partition, sign-off), -0.159 (top, flow), -0.264 (partition, 0.1 ns hold margin)
+     - 0.00 (partition), -0.30 (top)
+     - +0.005 (partition), +0.066 (top)
+     - 0
+     - 0, 0
+     - about 650,040 (partition)

@@ -161,21 +161,23 @@ Open:
   the top's sign-off reads their boundary paths about 0.03 ns apart from
   flat timing, which reads each pin's own transition
   ([runs/clock_balance.rst](runs/clock_balance.rst)).
-- After release 1.4 the eco stage was corrected: its rounds had read 41
-  clock nets of the partition and 12 of the top without wire parasitics,
-  because the trees' buffers share their nets' names, so the repair saw
-  the SRAMs' clocks up to 0.27 ns early. The stage now renames those
-  buffers before it extracts and stops on any unresolved SPEF node, and
-  its SRAM pin buffers start on the logic's side of the SRAM. Release 1.4
-  was built before the correction. A trial of the corrected stage on
-  release 1.4's routed partition ended at setup +0.038 ns and hold
-  +0.005 ns in the flow; its top was not rebuilt at 8 threads
+- The eco stage's rounds read 41 clock nets of the partition and 12 of
+  the top without wire parasitics, because the trees' buffers share their
+  nets' names, so the repair sees the SRAMs' clocks up to 0.27 ns early.
+  The final extraction and the sign-off read them correctly. A correction
+  (renaming the buffers before extraction) went through `make signoff` at
+  74f986b: the partition passed (setup +0.068 ns, hold +0.005 ns), but the
+  top's last route left setup at -0.159 ns on 7 allocator endpoints, so
+  the flow stays at release 1.4's script
   ([runs/eco_repair.rst](runs/eco_repair.rst), Clock nets without
   parasitics).
 - The route after each eco round moves nets whose guides or neighbours
   change, and weak gates on long wires turn that into tenths of a
-  nanosecond: a trial with a 0.1 ns hold margin in the partition's last
-  round ended at setup -0.264 ns and was withdrawn.
+  nanosecond, more than the rounds' margins. A trial with a 0.1 ns hold
+  margin in the partition's last round ended at setup -0.264 ns.
+- The eco stage places each SRAM pin buffer toward the partition's middle,
+  inside the SRAM, and the legalizer moves it to the logic's side; the
+  corrected start was used in the runs above but is not in the flow.
 
 ## Building
 
