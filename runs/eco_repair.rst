@@ -386,5 +386,6 @@ The flow went back to release 1.4's eco script (d9703d9), which rebuilds
 release 1.4's layout. The rounds' clock nets without wire parasitics stay
 a known defect of the stage: the repair works on an early SRAM and tree
 clock, and only the final extraction and the sign-off see the real one.
-The top's sign-off of this run, its flat timing and the project checks
-after it were not read here.
+The run was stopped once the top's sign-off had reported the miss, so the
+top's other checks, flat timing and the project checks after it were not
+run.
