@@ -166,9 +166,9 @@ Open:
   nets' names, so the repair sees the SRAMs' clocks up to 0.27 ns early.
   The final extraction and the sign-off read them correctly. A correction
   (renaming the buffers before extraction) went through `make signoff` at
-  74f986b: the partition passed (setup +0.068 ns, hold +0.005 ns), but the
-  top's last route left setup at -0.159 ns on 7 allocator endpoints, so
-  the flow stays at release 1.4's script
+  74f986b: the partition's sign-off passed (setup +0.068 ns, hold
+  +0.005 ns), but the top's last route left setup at -0.159 ns on 7
+  allocator endpoints, so the flow stays at release 1.4's script
   ([runs/eco_repair.rst](runs/eco_repair.rst), Clock nets without
   parasitics).
 - The route after each eco round moves nets whose guides or neighbours
