@@ -513,3 +513,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0
      - 0, 0
      - about 650,040 (partition)
+   * - the outline's aspect goal with goals of the project's own defining the figures that its formula names, ``signoff run --only placement,goals`` on release 1.4's top (``outline_aspect.rst``)
+     - 5e030a2 and an uncommitted configuration
+     - sign-off placement and goals checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

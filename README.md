@@ -150,7 +150,10 @@ Open:
 - The outline's aspect goal names figures (`width_um`, `height_um`) that
   the sign-off does not measure, so the top's sign-off reads SIGNOFF OPEN
   on that one item (pending row `rtr_top:goals:outline_aspect`). The
-  outline's aspect is 1.406, within 1.35 to 1.45.
+  outline's aspect is 1.406, within 1.35 to 1.45. Goals of the project's
+  own that define those names from the measured figures do not help,
+  since a formula reads only measured figures
+  ([runs/outline_aspect.rst](runs/outline_aspect.rst)).
 - The margins are small: the top's setup +0.050 ns (inside the
   allocator's one-cycle decision) and hold +0.031 ns, the partition's hold
   +0.006 ns, and flat hold +0.006 ns. The insertion through the hierarchy
