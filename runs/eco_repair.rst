@@ -389,3 +389,123 @@ clock, and only the final extraction and the sign-off see the real one.
 The run was stopped once the top's sign-off had reported the miss, so the
 top's other checks, flat timing and the project checks after it were not
 run.
+
+Antenna diodes counted as fanout
+--------------------------------
+
+The top's miss at 74f986b ended on a chain of four buffers that the three
+eco rounds had built one at a time on the allocator's path. Each round's
+``repair_design`` found a net of nine loads over the limit of 8 (the
+library's ``default_max_fanout`` and the constraints' ``set_max_fanout``)
+and split it, and the new buffer's net had nine loads again in the next
+round (``eco_*_drv_before.txt`` of that run)::
+
+   round 1   place17811/X     8      9        (VIOLATED)
+   round 2   fanout19946/X    8      9        (VIOLATED)
+   round 3   fanout19979/X    8      9        (VIOLATED)
+
+   final     place17811/X (sg13g2_buf_4)  5.460
+             fanout19946/X (sg13g2_buf_8) 5.724
+             fanout19979/X (sg13g2_buf_4) 6.055
+             fanout19990/X (sg13g2_buf_4) 6.482   9 loads, 0.188 pF
+             place17810/X (sg13g2_buf_2)  6.869   (6.703 before the third round)
+
+The ninth load is an antenna diode. Counted from the databases with the
+diodes apart (a probe script on ``7_route.odb``), every net over the limit
+is over it only through its diodes: 9 nets in the partition and 11 in the
+top, none with more than 8 gate loads; release 1.4's final top has 2 nets
+of eight gates and a diode. The sign-off's electrical check says of the
+same layouts "antenna diodes count as capacitance, and not as fanout", so
+the repair was splitting nets that the sign-off does not count as
+violations, and put a buffer in series on the path each time. A third round
+with setup moves limited to sizing and pin swaps, on the same database (6
+threads), still inserted ``fanout19990`` through ``repair_design`` and
+ended at -0.119 ns.
+
+Four ways to keep the diodes out of the repair's fanout were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - ``set_max_fanout 1000000`` on the design for ``repair_design``
+     - no effect: the library's ``default_max_fanout : 8`` still sets the
+       limit (``report_check_types -max_fanout`` gave the same 9 violators)
+   * - diodes off their nets before the extraction
+     - the extraction lost their wires: ``fanout19673``'s net read
+       0.032 pF instead of 0.047 pF, and round 1 read WNS -0.234 ns where
+       the routed database has -0.364 ns; withdrawn
+   * - diodes off their nets after the parasitics are read
+     - ``[ERROR EST-0104] inconsistent parasitics state`` at the first
+       repair
+   * - diodes off their nets between the extraction and the reading of
+       its parasitics, back on after the incremental global route
+     - the reader names each such node (``STA-1651 ... ANTENNA_88 not
+       connected to net _05683_``) and keeps its wires: ``fanout19673``
+       0.0468 to 0.0467 pF, WNS -0.3638 to -0.3628 ns on the top's routed
+       database; no fanout violations, and ``repair_design`` inserted 11
+       buffers in 18 nets
+
+The last one became a trial (the eco script of release 1.4 with 06b435a's
+renaming and SRAM pin buffer start, and these diode lines;
+``runs/eco_trial.patch``). A SPEF node at any other unconnected instance
+stops the stage (``FLW-0098``); with one flip-flop's D pin taken off its net
+as well, on release 1.4's routed partition, it stopped::
+
+   [ERROR FLW-0098] a SPEF node names u_tx.out_data\[0\]$_DFF_P_, which is not on its net: STA-1651] .../probe_slow.spef line 70890, u_tx.out_data\[0\]$_DFF_P_ not connected to net
+
+That check has a gap: the reader prints STA-1651 at most 1,000 times a
+session (``eco_1: 1000 SPEF nodes at antenna diodes off their nets`` at both
+levels, for 460 and 3,043 diodes at three corners), so a node past the
+first 1,000 messages is not seen.
+
+``make signoff`` on a clean clone with the trial script (8 threads, the
+partition's stages up to detailed routing those of release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - trial
+   * - partition, eco rounds' fanout repairs
+     - 9 then 1 nets split, 39 and 12 buffers
+     - none, 26 and 6 buffers
+   * - partition, sign-off
+     - PASS, setup +0.092 ns, hold +0.006 ns
+     - PASS, setup +0.099 ns, hold +0.0015 ns (``u_tx.out_data[1]`` to
+       ``tx_data[1]``, the net shortened by the last route as before)
+   * - top, eco rounds' fanout repairs
+     - 7, 3 and 1 nets split
+     - none in any round
+   * - top, rounds' extracted WNS
+     - -0.462, -0.066, -0.039 ns
+     - -0.369, -0.185, -0.113 ns
+   * - top, final (flow)
+     - setup +0.050 ns, hold +0.031 ns, 0 antenna nets
+     - setup +0.036 ns, hold +0.060 ns, 1 antenna net
+   * - top, sign-off antenna
+     - pass
+     - fail: ``net13925 on Metal2 at u_alloc.class_room_q[24]$_DFF_PN0_/D (ratio 229.67, at most 200.00)``
+   * - top, sign-off verdict
+     - OPEN, aspect goal alone
+     - ``SIGNOFF FAIL rtr_top (not signed off): 28 passed; failed: antenna; open: goals``
+   * - ``make flat-timing``
+     - PASS, setup +0.050 ns, hold +0.006 ns
+     - FAIL: setup +0.031 ns; hold -0.001 ns at fast in every mode, at
+       ``u_port0/u_tx.out_data[1]`` to ``u_port0/tx_data[1]``, the
+       partition's own worst hold path
+
+The antenna miss is a net whose gate, the D pin of an allocator register,
+has no room beside it: the repair placed its diodes about 90 um away
+(seven of them by the last round, at y = 1,489 to 1,493 um against the pin's
+1,402 um), where they do not shorten the Metal2 wire that the gate sees.
+In 74f986b's run the same net carried six such diodes and its sign-off's
+antenna check passed; why the same repair falls short here was not
+found. The first
+trial on 74f986b's routed top (6 threads) left the same net, and ended at
+setup -0.006 ns. Release 1.4's eco script stays in the flow; the trial's
+script needs an antenna repair that does not rely on diodes near a crowded
+gate (the router's jumpers, or a buffer beside the gate) before it can
+replace it.

@@ -522,3 +522,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
      - 
      - 
+   * - the eco stage with the antenna diodes off their nets during the repairs (``runs/eco_trial.patch``), ``make signoff`` on a clean clone, 8 threads, partition stages to detailed routing from release 1.4 (``eco_repair.rst``)
+     - f0184aa with the trial patch
+     - GDS, views, sign-off (partition PASS, top FAIL on one antenna net)
+     - +0.099 (partition, sign-off), +0.036 (top, flow)
+     - 0.00
+     - +0.0015 (partition), +0.060 (top)
+     - 0
+     - 0, 0
+     - 650,032 (partition)
