@@ -531,3 +531,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0
      - 0, 0
      - 650,032 (partition)
+   * - release 1.4's partition built from nothing on a clean clone, ``make signoff`` on an empty build, 8 threads, stopped in the first eco round; ``4_place.odb`` and ``7_route.odb`` equal to the release's (``signoff_release_1_4.rst``)
+     - 0ef4391
+     - detailed routing
+     - -0.205 (global route)
+     - -1.20
+     - 
+     - 0
+     - 0
+     - 

@@ -22,6 +22,14 @@ same. Its ``5_cts.odb`` differs in 9 bytes within one placement buffer's
 record (``place16410``), which the global route, written from it, does not
 carry.
 
+The partition was built from nothing in a clean clone at 0ef4391 (``make
+signoff`` on an empty build, 8 threads). Its stage lines read as the
+release's, and its ``4_place.odb`` and ``7_route.odb`` have the same
+SHA-256 sums as the release's (``8474f58d...`` and ``028fa63d...``). The
+run was stopped in the first eco round to free its cores, so the
+partition's eco rounds, finishing and the top were not built again from
+nothing.
+
 Against release 1.3 the top's tree meets the partitions' registers instead
 of a point 0.39 ns before them, the outer partitions' clock branches have
 ``sg13g2_buf_16`` buffers, and the partition's views are written at the
