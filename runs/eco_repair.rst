@@ -712,3 +712,134 @@ above stopped before the top:
 
 These are the flow's own figures on a top whose partition views came from
 the trial; the sign-off was not run on it.
+Port nets kept from the last round's hold margin
+------------------------------------------------
+
+The trial's second partition round (above) stopped on a hold buffer that
+the 0.1 ns margin put on the input ``cfg_timeout[9]``, between its pin
+inside the corridor and its port buffer outside it. In the last round the
+script now marks every net at a partition pin don't-touch for the hold
+repair alone, so the repair buffers the nets past the port buffers. It
+then clears the marks and counts the hold repair's new cells on those nets,
+and any such cell stops the stage (``FLW-0103``). The earlier rounds and
+the top are as before.
+
+Round 2 run by hand on the trial's ``7_eco_1.odb`` (7 threads, branch
+commit 627fa04)::
+
+   eco extracted: WNS -0.007 ns, TNS -0.01 ns, hold WNS 0.034 ns at fast, 0.140 ns at slow, 0 slew or capacitance violators
+   eco: 566 port nets kept from the hold repair, 0 new cells on them
+   eco: 507 antenna diodes back, 0 of them on their gate's new net, 0 removed
+   eco: 185 cells added, 30 resized
+   eco route: 0 violations, 0 antenna nets after 1 repair rounds
+
+It added as many cells as the failed round (185). Its two detailed routes
+took 15 and 14 iterations, where the failed round's took 20, 50 and 47,
+and the round took 76 minutes. The same round with the don't-touch
+line removed from a scratch copy of the script stopped as it must::
+
+   eco: 566 port nets kept from the hold repair, 2 new cells on them
+   [ERROR FLW-0103] the hold repair put 2 cells on port nets that it was to leave alone
+
+``make signoff`` at 627fa04 (branch), on a clean clone beside the
+checkout, 8 threads for OpenROAD and ``signoff run -j 6 --record``, with
+its build seeded from the trial's build above so that the partition's
+stages up to detailed routing were taken by their content hash. The
+partition's two rounds took 96 and 81 minutes; its first round read as the
+trial's (244 cells added, 236 resized), and its second wrote a
+``7_eco.odb`` identical byte for byte to the round by hand above (``cmp``),
+with detailed routes of 15 and 14 iterations. Its stage lines from the second round on::
+
+   eco extracted: WNS -0.007 ns, TNS -0.01 ns, hold WNS 0.034 ns at fast, 0.140 ns at slow, 0 slew or capacitance violators
+   eco: 566 port nets kept from the hold repair, 0 new cells on them
+   eco: 507 antenna diodes back, 0 of them on their gate's new net, 0 removed
+   eco: 185 cells added, 30 resized
+   eco route: 0 violations, 0 antenna nets after 1 repair rounds
+   antenna: 0 antenna nets after the eco route, 0 diodes beside their gates in 0 rounds, 0 antenna nets and 0 violations left
+   final: WNS 0.032 ns, TNS 0.00 ns, hold WNS 0.092 ns at fast, 0.257 ns at slow, insertion 2.623 ns, skew 0.546 ns (extracted), 0 antenna nets
+
+The partition's sign-off in that run::
+
+   SIGNOFF PASS rtr_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition sign-off
+     - release 1.4
+     - 627fa04 (branch)
+   * - setup, slow corner
+     - +0.092 ns
+     - +0.065 ns, ``sw_in_data[9]`` to ``u_tx.out_data[9]``
+   * - hold, fast corner
+     - +0.006 ns
+     - +0.076 ns, ``rx_data[51]`` to ``u_rx.in_data[51]``
+   * - power, workload
+     - 85.97 mW
+     - 86.31 mW
+
+Its output hold was +0.115 ns (``tx_data[8]``) and its drop 2.92 mV on VDD
+and 2.91 mV on VSS.
+
+The top was built from the tree on, from release 1.4's placement and the
+new partition views::
+
+   clock tree: insertion 4.839 ns, skew 1.220 ns, partition pins 1.387 to 1.478 ns with 2.269 ns inside, balance 0.312 ns over 11 delay buffers; WNS 0.023 ns, TNS 0.00 ns, hold WNS 0.045 ns at fast, 0.047 ns at slow
+   global route: overflow 0, antenna nets 85, WNS -0.449 ns, TNS -73.21 ns, hold WNS 0.067 ns at fast, 0.205 ns at slow
+   detailed route: 0 violations, 0 antenna nets after 2 repair rounds, 0 signal shapes above Metal5
+   eco_1 extracted: WNS -0.237 ns, TNS -3.28 ns, hold WNS 0.016 ns at fast, 0.291 ns at slow, 0 slew or capacitance violators
+   eco_1: 3039 antenna diodes back, 23 of them on their gate's new net, 0 removed
+   eco_1: 34 cells added, 19 resized
+   eco_1 route: 0 violations, 0 antenna nets after 1 repair rounds
+   eco_2 extracted: WNS -0.027 ns, TNS -0.07 ns, hold WNS 0.038 ns at fast, 0.263 ns at slow, 0 slew or capacitance violators
+
+The second round's setup repair then stopped inside the tool::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver place14101/X
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_38782_/Y' and net '_23602_' at grid (1335600, 1378800): found route to 1 pins, expected 2
+   Error: eco.tcl, 225 RSZ-0074
+
+so ``make signoff`` ended with the top not built and skipped the top's
+sign-off and every check on the final databases (``signoff: 1 steps
+failed``). In the round's input database the net has three pins (the
+``nor2_2`` driver, an ``inv_8`` and the first round's ``rebuffer19426``)
+within two GCells, and guides on Metal1 to Metal3 over both; the repair had
+changed nets before it reached this one, and the resizer printed seven
+RSZ-0075 warnings for other drivers before the error.
+
+The script now keeps such a net from the repair and starts the repair
+again (branch commit 5cb25aa); a repair that stops on anything else, on a
+name that is not a net or on more than ten nets stops the stage
+(``FLW-0104``). Tried on stand-in commands in a session with the
+partition's floorplan loaded, the procedure passed a command that ran,
+kept one named net and cleared its mark afterwards, and stopped with
+``FLW-0104`` on a name that is not a net and on another error.
+
+The top's second and third rounds, the antenna stage and finishing were
+then run by hand on that run's ``7_eco_1.odb`` and partition views
+(8 threads, a scratch copy of 627fa04's scripts whose setup repair keeps
+such a net and starts again, as 5cb25aa's procedure does for every
+repair)::
+
+   eco_2 extracted: WNS -0.027 ns, TNS -0.07 ns, hold WNS 0.038 ns at fast, 0.263 ns at slow, 0 slew or capacitance violators
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_38782_/Y' and net '_23602_' at grid (1335600, 1378800): found route to 1 pins, expected 2
+   eco_2: RSZ-0074 on _23602_, kept from the setup repair, which starts again
+   eco_2: 1 cells added, 13 resized
+   eco_2 route: 0 violations, 0 antenna nets after 1 repair rounds
+   eco extracted: WNS -0.061 ns, TNS -0.26 ns, hold WNS 0.047 ns at fast, 0.275 ns at slow, 0 slew or capacitance violators
+   eco: RSZ-0074 on _23602_, kept from the setup repair, which starts again
+   eco: 0 cells added, 13 resized
+   eco route: 0 violations, 0 antenna nets after 1 repair rounds
+   antenna: 0 antenna nets after the eco route, 0 diodes beside their gates in 0 rounds, 0 antenna nets and 0 violations left
+   final: WNS 0.005 ns, TNS 0.00 ns, hold WNS 0.041 ns at fast, 0.247 ns at slow, insertion 4.854 ns, skew 3.891 ns (extracted), 0 antenna nets
+
+The same net stopped the setup repair in both rounds. The first repair
+call of the second round had taken the worst slack from -0.027 ns to
++0.067 ns before it stopped, with 5 endpoints still under the repair's
+margin, and the call that followed left one endpoint under the margin (``u_alloc.g_claim_pick[2].u_arb.last[1]``,
+RSZ-0062). The last route took the top's setup from the repair's figure
+to +0.005 ns, against release 1.4's +0.050 ns, so the trial's top is
+worse in setup and better in hold (+0.041 ns against +0.031 ns). These are
+the flow's own figures on a top finished by hand; neither the top's
+sign-off nor flat timing was run on it, and the flow keeps release 1.4's
+script.

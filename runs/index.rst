@@ -567,3 +567,30 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
      - 0
      - 
+   * - the partition's second eco round with the nets at its pins kept from the 0.1 ns hold margin, by hand on the trial's first round, 7 threads (``eco_repair.rst``)
+     - 627fa04 (branch)
+     - partition's second eco round
+     - -0.007 (extracted, before the round)
+     - -0.01
+     - +0.034 (extracted, before the round)
+     - 
+     - 0
+     - 
+   * - ``make signoff`` with the nets at the partition's pins kept from the last round's hold margin, clean clone, 8 threads, build seeded from the trial's (``eco_repair.rst``)
+     - 627fa04 (branch)
+     - partition SIGNOFF PASS (+0.065 / +0.076 ns); top stopped in its second eco round by RSZ-0074
+     - +0.065 (partition sign-off)
+     - 0.00
+     - +0.076 (partition sign-off)
+     - 0 (top)
+     - 0
+     - 
+   * - the top's second and third eco rounds with the setup repair started again after RSZ-0074, the antenna stage and finishing, by hand on that run's top, 8 threads (``eco_repair.rst``)
+     - 627fa04 with 5cb25aa's retry (branch)
+     - finishing (flow figures only)
+     - +0.005
+     - 0.00
+     - +0.041
+     - 
+     - 0
+     - 

@@ -182,7 +182,10 @@ Open:
   round's setup endpoints from 6 to 3, but with the same 0.1 ns margin the
   second round put a hold buffer on an input port whose pin stands inside
   the corridor, the route took Metal4 there, and the stage stopped
-  (`FLW-0087`).
+  (`FLW-0087`). With the nets at the partition's pins kept from that
+  margin, `make signoff` at 627fa04 (branch) passed the partition's
+  sign-off at setup +0.065 ns and hold +0.076 ns (release 1.4: +0.092 ns
+  and +0.006 ns), and its second round routed in 15 and 14 iterations.
 - The eco rounds' `repair_design` counts the route's antenna diodes as
   fanout (limit 8), which the sign-off does not, and splits nets of eight
   gates and a diode in every round; in 74f986b's run that put a buffer in
@@ -196,12 +199,19 @@ Open:
   on the trial's top. The trial also put diodes back on nets that the repair had buffered
   (51 in one round); they now go on the net of the gate nearest them, and
   on the trial's top the flow then ended at setup +0.026 ns, hold
-  +0.040 ns and no antenna net (flow figures, not signed off). The
+  +0.040 ns and no antenna net (flow figures, not signed off). In
+  `make signoff` at 627fa04 the top's second eco round stopped inside the
+  resizer (`RSZ-0074`, a buffer tree that the global routes of one net
+  could not build), so the top was not built there. The trial now keeps
+  such a net from the repair and starts the repair again; finished that
+  way by hand on the run's top, the flow ended at setup +0.005 ns and hold
+  +0.041 ns (flow figures, not signed off), below release 1.4's setup. The
   combined trial ([runs/eco_trial.patch](runs/eco_trial.patch)) has not
-  been through `make signoff` past the partition's second round, so the
-  flow keeps release 1.4's script
+  passed `make signoff` at both levels, so the flow keeps release 1.4's
+  script
   ([runs/eco_repair.rst](runs/eco_repair.rst), Antenna diodes counted as
-  fanout; Slew target, last-round hold margin and diodes beside gates).
+  fanout; Slew target, last-round hold margin and diodes beside gates;
+  Port nets kept from the last round's hold margin).
 - The eco stage places each SRAM pin buffer toward the partition's middle,
   inside the SRAM, and the legalizer moves it to the logic's side; the
   corrected start was used in the runs above but is not in the flow.
