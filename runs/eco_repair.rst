@@ -843,3 +843,80 @@ worse in setup and better in hold (+0.041 ns against +0.031 ns). These are
 the flow's own figures on a top finished by hand; neither the top's
 sign-off nor flat timing was run on it, and the flow keeps release 1.4's
 script.
+
+The top's last round: setup margin
+----------------------------------
+
+In the run above the top's third round repaired to the stage's 0.1 ns
+setup margin, its repair reached +0.040 ns on the estimates and stopped
+(RSZ-0062), and the last route took the allocator's paths to +0.005 ns.
+The stage now takes a level's setup moves, margin and passes from the
+Makefile, one value or one for each round (``RTR_ECO_SEQUENCE``,
+``RTR_ECO_SETUP_MARGIN``, ``RTR_ECO_PASSES``; a list of another length or
+a value that is not a number stops the stage, ``FLW-0105``). The checks,
+copied from the script into plain Tcl with a stand-in for the tool's error
+command, fired on two values for three rounds, on margins ``abc`` and
+-0.1 and on passes 0 and ``x``, and passed 0.3 ns and 4 passes. The partition
+keeps the stage's defaults, so its rounds read as before (branch commit
+c4fd677; its first round at 8 threads printed the trial's figures, 244
+cells added and 236 resized).
+
+The top's third round, the antenna stage and finishing were run by hand
+four times on the same ``7_eco_2.odb`` (the run above, finished by hand;
+scratch copies of c4fd677's scripts, 3 or 4 threads). Its extraction read
+the same in each::
+
+   eco extracted: WNS -0.061 ns, TNS -0.26 ns, hold WNS 0.047 ns at fast, 0.275 ns at slow, 0 slew or capacitance violators
+
+.. list-table:: The top's third round by hand (flow figures, slow corner setup, fast corner hold)
+   :header-rows: 1
+
+   * - setup repair
+     - RSZ-0074 restarts
+     - cells added / resized
+     - repair's last WNS (estimates)
+     - final setup
+     - final hold
+     - worst final path
+   * - moves with ``unbuffer``, margin 0.1 ns, 4 passes
+     - 1
+     - 0 / 13
+     - +0.040 ns
+     - +0.005 ns
+     - +0.041 ns
+     - ``u_alloc.single_q[1]`` to ``g_claim_pick[2].u_arb.last[1]``
+   * - margin 0.2 ns, 4 passes
+     - 3
+     - 1 / 46
+     - +0.106 ns
+     - +0.043 ns
+     - +0.040 ns
+     - ``u_alloc.single_q[1]`` to ``u_alloc.held_q[4]``
+   * - margin 0.2 ns, 8 passes
+     - 4
+     - 1 / 64
+     - +0.124 ns
+     - +0.018 ns
+     - +0.046 ns
+     - ``u_alloc.single_q[1]`` to ``u_alloc.single_q[4]``
+   * - margin 0.3 ns, 4 passes
+     - 8
+     - 1 / 117
+     - +0.222 ns
+     - +0.094 ns
+     - +0.055 ns
+     - ``u_alloc.class_charged`` to ``g_claim_pick[2].u_arb.last[4]``
+
+Every run routed with no violation and ended with no antenna net. With
+``unbuffer`` first the repair removed no buffer and ended as the stage's
+default moves had (+0.005 ns, the figures of the run above). The last
+route took 0.035, 0.063, 0.106 and 0.128 ns from the repair's figure, the
+more the more cells the repair had resized, and the repair reached about
+two thirds of its margin. Eight passes at 0.2 ns got further on the
+estimates than four and ended lower, so the spread of the last route
+(about 0.04 ns here) is of the order of the differences between the runs;
+one sample of each setting decides nothing finer. The top's last round now
+repairs to 0.3 ns and its first two to 0.1 ns (branch commit f7164ce).
+At 0.3 ns the repair stopped on RSZ-0074 eight times, each time on a net
+that the restart then kept from it; the stage stops at more than ten
+(``FLW-0104``), so a build whose repair meets more such nets stops there.

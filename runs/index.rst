@@ -594,3 +594,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
      - 0
      - 
+   * - the top's third eco round at setup margins of 0.1 ns (moves with ``unbuffer``), 0.2 ns (4 and 8 passes) and 0.3 ns, the antenna stage and finishing, by hand on one ``7_eco_2.odb``, 3 or 4 threads (``eco_repair.rst``)
+     - c4fd677 (branch)
+     - finishing (flow figures only)
+     - +0.005, +0.043, +0.018, +0.094
+     - 0.00
+     - +0.041, +0.040, +0.046, +0.055
+     - 
+     - 0
+     - 
