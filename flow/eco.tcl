@@ -48,18 +48,72 @@ proc figures {} {
     [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow] [count_violators]]
 }
 
+# The SPEF reader takes a node name such as sram_clock_1_0:14 for a pin of the instance of that name, so
+# a buffer named like its net loses that net's wire parasitics (STA-1652). The trees' buffers are renamed
+# apart from their nets before extraction, and an unresolved node stops the stage.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    incr renamed
+  }
+}
+puts "$tag: $renamed buffers renamed apart from their nets"
+
 # extracted parasitics over the placement's estimates, which the repairs use for the nets that they
 # change; estimates from global routes would replace the extraction on every net
 extract_corners $out/$tag
+
+# The antenna diodes of the last route count as loads in the repairs' fanout (the library's and the
+# constraints' limit of 8), though the sign-off counts them as capacitance only. With them on their nets,
+# repair_design split every net of eight gates and a diode, and in the top's three rounds it put a buffer
+# in series on the allocator's path each time. The diodes leave their nets for the repairs between the
+# extraction and the reading of its parasitics, so that the nets keep their wires and the diodes' nodes
+# (the reader names each such node, STA-1651, and any other instance stops the stage); they go back
+# after the global route, and the antenna repair after the new route adds what the new wires need.
+set diodes [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $diode_cell} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      lappend diodes $iterm [$net getName]
+      $iterm disconnect
+    }
+  }
+}
+puts "$tag: [expr {[llength $diodes] / 2}] antenna diodes off their nets for the repairs"
 estimate_parasitics -placement
+utl::redirectStringBegin
 foreach corner $repair_corners {
   read_spef -corner $corner $out/${tag}_$corner.spef
 }
+set spef_messages [utl::redirectStringEnd]
+set unresolved [regexp -all -line {STA-1652} $spef_messages]
+if {$unresolved > 0} {
+  utl::error FLW 97 "$unresolved SPEF nodes name no pin, first: [lindex [regexp -all -inline -line {^.*STA-1652.*$} $spef_messages] 0]"
+}
+set diode_names [dict create]
+foreach {iterm net_name} $diodes {
+  dict set diode_names [[$iterm getInst] getName] 1
+}
+set unconnected 0
+foreach {line name} [regexp -all -inline -line {STA-1651\].* (\S+) not connected to net} $spef_messages] {
+  if {![dict exists $diode_names $name]} {
+    utl::error FLW 98 "a SPEF node names $name, which is not on its net: $line"
+  }
+  incr unconnected
+}
+puts "$tag: $unconnected SPEF nodes at antenna diodes off their nets"
 lassign [figures] wns tns hold_wns hold_wns_slow violators
 set before [list $wns $tns $hold_wns $hold_wns_slow $violators]
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $out/${tag}_setup_paths_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $out/${tag}_drv_before.txt
+
 puts [format "$tag extracted: WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns at fast, %.3f ns at slow, %d slew or capacitance violators" \
   $wns $tns $hold_wns $hold_wns_slow $violators]
 
@@ -85,11 +139,13 @@ set sram_pin_buffer sg13g2_buf_4
 set sram_buffers 0
 if {$level eq "rtr_port"} {
   set dbu [$block getDefUnits]
-  set middle_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
       continue
     }
+    set outline [$inst getBBox]
+    set sram_y_min [expr {[$outline yMin] / double($dbu)}]
+    set sram_y_max [expr {[$outline yMax] / double($dbu)}]
     set loads [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -108,7 +164,11 @@ if {$level eq "rtr_port"} {
         set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
       }
       set y [expr {$pin_y / double($dbu)}]
-      set y [expr {$y < $middle_y ? $y + $sram_keepout + 2.0 : $y - $sram_keepout - 2.0}]
+      if {$y - $sram_y_min < $sram_y_max - $y} {
+        set y [expr {$sram_y_min - $sram_keepout - 2.0}]
+      } else {
+        set y [expr {$sram_y_max + $sram_keepout + 2.0}]
+      }
       insert_buffer -buffer_cell $sram_pin_buffer -net $net_name \
         -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
         -location [list $x $y] -buffer_name sram_pin_$sram_buffers
@@ -118,12 +178,26 @@ if {$level eq "rtr_port"} {
 }
 puts "$tag: $sram_buffers buffers beside SRAM pins"
 
+# The route after each round moves nets between layers and tracks, and in the partition weak gates on
+# long wires (slews up to 1.95 ns) turned that into tenths of a nanosecond. Its repairs hold every slew
+# to 1.0 ns (1.25 ns less the repair's margin), and its last round repairs hold to the route stage's
+# margin, since the last route took 0.066 ns of hold from a 470 um net. The top's incremental global
+# route stopped on congestion with two more hold buffers at the local port, so it keeps the stage's
+# margins.
+set hold_margin $eco_hold_margin
+if {$level eq "rtr_port"} {
+  set_max_transition 1.25 [current_design]
+  if {$eco_round == $eco_rounds} {
+    set hold_margin $route_hold_margin
+  }
+}
+
 unset_case_analysis $test_ports
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100 -max_passes 4
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $test_ports
 
 # only new and resized cells move: the rest are locked while the placement is legalized
@@ -159,6 +233,20 @@ if {$level eq "rtr_port"} {
   odb::dbObstruction_destroy $corridor_cover
 }
 
+# the diodes back on their nets after the global route, so that it routes again only the nets that the
+# repair changed; a diode whose net the repair removed goes too
+set diodes_removed 0
+foreach {iterm net_name} $diodes {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  } else {
+    odb::dbInst_destroy [$iterm getInst]
+    incr diodes_removed
+  }
+}
+puts "$tag: [expr {[llength $diodes] / 2 - $diodes_removed}] antenna diodes back on their nets, $diodes_removed removed"
+
 # The router neither reads back every wire of its own (DRT-1010 on wires that end in an extended point,
 # about 5% of the nets) nor keeps the untouched wires as they are, so every wire is routed again, along
 # the guides that the global route keeps.
@@ -172,6 +260,7 @@ foreach net [$block getNets] {
 }
 puts "$tag: $cleared nets to route again"
 puts "$tag: $added cells added, $changed resized"
+
 
 set route_args [list -output_drc $out/${tag}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -201,6 +290,8 @@ set figures [open $out/${tag}_figures.txt w]
 foreach key {setup_wns_ns setup_tns_ns hold_wns_fast_ns hold_wns_slow_ns drv_violators} value $before {
   puts $figures "before_$key $value"
 }
+puts $figures "antenna_diodes_set_aside [expr {[llength $diodes] / 2}]"
+puts $figures "antenna_diodes_removed $diodes_removed"
 puts $figures "sram_pin_buffers $sram_buffers"
 puts $figures "cells_added $added"
 puts $figures "cells_resized $changed"
