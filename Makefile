@@ -77,7 +77,7 @@ comma := ,
 STREAM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef$(comma)$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef$(comma)$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 STREAM_GDS := $(KIT_GDS)$(comma)$(SRAM_GDS)
 
-.PHONY: cts-port grt-port route-port eco-port finish-port gds-port
+.PHONY: cts-port grt-port route-port eco-port antenna-port finish-port gds-port
 cts-port: place-port
 	$(call stage,$(PORT)/cts.stamp,$(PORT)/4_place.odb flow/cts.tcl $(CONFIG) $(PORT_SDC),,\
 	  RTR_OUT=$(PORT) RTR_SDC="$(PORT_SDC)" $(TIME) -o $(PORT)/logs/cts.time \
@@ -106,8 +106,15 @@ eco-port: route-port
 	  done)
 	@grep -h "^eco" $(PORT)/logs/eco_1.log $(PORT)/logs/eco_2.log
 
-finish-port: eco-port
-	$(call stage,$(PORT)/finish.stamp,$(PORT)/7_eco.odb flow/finish.tcl $(CONFIG) $(PORT_SDC),,\
+# a diode beside each gate that the eco route's antenna repair left failing
+antenna-port: eco-port
+	$(call stage,$(PORT)/antenna.stamp,$(PORT)/7_eco.odb flow/antenna.tcl $(CONFIG),,\
+	  RTR_LEVEL=rtr_port RTR_OUT=$(PORT) $(TIME) -o $(PORT)/logs/antenna.time \
+	  $(OPENROAD) flow/antenna.tcl > $(PORT)/logs/antenna.log 2>&1)
+	@grep "^antenna:" $(PORT)/logs/antenna.log
+
+finish-port: antenna-port
+	$(call stage,$(PORT)/finish.stamp,$(PORT)/7_antenna.odb flow/finish.tcl $(CONFIG) $(PORT_SDC),,\
 	  RTR_LEVEL=rtr_port RTR_OUT=$(PORT) RTR_SDC="$(PORT_SDC)" $(TIME) -o $(PORT)/logs/finish.time \
 	  $(OPENROAD) flow/finish.tcl > $(PORT)/logs/finish.log 2>&1)
 	@grep "^final:" $(PORT)/logs/finish.log
@@ -221,7 +228,7 @@ place-top: pdn-top
 # top from the tree to GDS, on the partition's routed views; its GDS holds the partition's
 PORT_ROUTED_VIEWS := $(addprefix $(PORT_ROUTED)/,rtr_port_top.lef rtr_port_slow.lib rtr_port_fast.lib)
 
-.PHONY: cts-top grt-top route-top eco-top finish-top gds-top
+.PHONY: cts-top grt-top route-top eco-top antenna-top finish-top gds-top
 cts-top: place-top views-port
 	$(call stage,$(TOP)/cts.stamp,$(TOP)/4_place.odb $(PORT_ROUTED_VIEWS) $(PORT_ROUTED)/rtr_port_clock_slow.txt $(PORT_VIEWS) flow/top_cts.tcl flow/port_antenna.tcl $(CONFIG) $(TOP_SDC),,\
 	  RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_PORT_PLACED=$(PORT_VIEW_DIR) RTR_SDC="$(TOP_SDC)" $(TIME) -o $(TOP)/logs/cts.time \
@@ -252,8 +259,14 @@ eco-top: route-top
 	  done)
 	@grep -h "^eco" $(TOP)/logs/eco_*.log
 
-finish-top: eco-top
-	$(call stage,$(TOP)/finish.stamp,$(TOP)/7_eco.odb $(PORT_ROUTED_VIEWS) flow/finish.tcl $(CONFIG) $(TOP_SDC),,\
+antenna-top: eco-top
+	$(call stage,$(TOP)/antenna.stamp,$(TOP)/7_eco.odb flow/antenna.tcl $(CONFIG),,\
+	  RTR_LEVEL=rtr_top RTR_OUT=$(TOP) $(TIME) -o $(TOP)/logs/antenna.time \
+	  $(OPENROAD) flow/antenna.tcl > $(TOP)/logs/antenna.log 2>&1)
+	@grep "^antenna:" $(TOP)/logs/antenna.log
+
+finish-top: antenna-top
+	$(call stage,$(TOP)/finish.stamp,$(TOP)/7_antenna.odb $(PORT_ROUTED_VIEWS) flow/finish.tcl $(CONFIG) $(TOP_SDC),,\
 	  RTR_LEVEL=rtr_top RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" $(TIME) -o $(TOP)/logs/finish.time \
 	  $(OPENROAD) flow/finish.tcl > $(TOP)/logs/finish.log 2>&1)
 	@grep "^final:" $(TOP)/logs/finish.log

@@ -14,7 +14,7 @@ if {$level eq "rtr_port"} {
   }
   read_kit $repair_corners [list $port_views/rtr_port.lef] $port_liberty
 }
-read_db $out/7_eco.odb
+read_db $out/7_antenna.odb
 set ::clock_tree_built 1
 read_constraints $sdc_files
 set_propagated_clock [all_clocks]

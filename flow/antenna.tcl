@@ -1,0 +1,174 @@
+source [file dirname [info script]]/config.tcl
+
+set out $::env(RTR_OUT)
+set level $::env(RTR_LEVEL)
+set diode_cell sg13g2_antennanp
+set diode_rounds 3
+
+read_db $out/7_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# gates that the check still fails, from its report
+proc failing_pins {report} {
+  set pins {}
+  set pin ""
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
+      lappend pins $pin
+      set pin ""
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+# free sites in the gate's row and the three rows either side, within 20 um, nearest the pin first;
+# cells, SRAMs, partitions and placement blockages count as taken
+proc diode_site {iterm width} {
+  set block [ord::get_db_block]
+  set reach [expr {20 * [$block getDefUnits]}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $pin_x - $reach && [$box xMin] < $pin_x + $reach} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    if {abs($row_y - $pin_y) > 3.5 * [$row_box dy]} {
+      continue
+    }
+    set spans {}
+    foreach box $taken {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin]} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    lappend spans [list [expr {$pin_x + $reach}] [expr {$pin_x + $reach}]]
+    set site_width [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set cursor [expr {max($pin_x - $reach, [$row_box xMin])}]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span span_x0 span_x1
+      set free_x0 [expr {$origin + int(ceil(double($cursor - $origin) / $site_width)) * $site_width}]
+      set free_x1 [expr {min($span_x0, [$row_box xMax])}]
+      if {$free_x1 - $free_x0 >= $width} {
+        set x [expr {$origin + int(round(double($pin_x - $width / 2 - $origin) / $site_width)) * $site_width}]
+        set x [expr {max($free_x0, min($x, $free_x1 - $width))}]
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($row_y - $pin_y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $x [$row_box yMin] [$row getOrient]]
+        }
+      }
+      set cursor [expr {max($cursor, $span_x1)}]
+    }
+  }
+  return $best
+}
+
+# The eco route's own repair puts its diodes where the legalizer finds room, which in the top's
+# allocator was 85 um from the gate, at the far end of a 260 um Metal2 run that they joined on Metal3,
+# so the run stayed over the ratio. What that repair leaves gets a diode in the free sites nearest each
+# failing gate, a global route of its net and a detailed route, in up to three rounds.
+set antennas [check_antennas -report_file $out/antenna_0.txt]
+set antennas_before $antennas
+set diodes 0
+set rounds 0
+if {$antennas > 0} {
+  set_routing_resources
+  if {$level eq "rtr_top"} {
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.3
+  }
+  set master [[ord::get_db] findMaster $diode_cell]
+  while {$antennas > 0 && $rounds < $diode_rounds} {
+    if {$level eq "rtr_port"} {
+      set corridor_cover [cover_corridor]
+    }
+    global_route -start_incremental
+    set pins [failing_pins $out/antenna_$rounds.txt]
+    if {[llength $pins] == 0} {
+      utl::error FLW 102 "$antennas antenna nets, but no failing pin read from antenna_$rounds.txt"
+    }
+    foreach pin_name $pins {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 99 "the antenna report names $pin_name, which is not in the database"
+      }
+      set site [diode_site $iterm [$master getWidth]]
+      if {$site eq {}} {
+        utl::warn FLW 100 "no free sites within 20 um of $pin_name for a diode"
+        continue
+      }
+      lassign $site distance x y orient
+      while {[$block findInst antenna_beside_$diodes] ne "NULL"} {
+        incr diodes
+      }
+      set diode [odb::dbInst_create $block $master antenna_beside_$diodes]
+      $diode setOrient $orient
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [$iterm getNet]
+      puts [format "antenna: %s beside %s, %.2f um from the pin" [$diode getName] $pin_name [expr {$distance / double($dbu)}]]
+      incr diodes
+    }
+    check_placement
+    connect_supplies
+    global_route -end_incremental -congestion_report_file $out/antenna_congestion.rpt
+    if {$level eq "rtr_port"} {
+      odb::dbObstruction_destroy $corridor_cover
+    }
+    detailed_route -output_drc $out/antenna_drc.rpt -verbose 1
+    incr rounds
+    set antennas [check_antennas -report_file $out/antenna_$rounds.txt]
+  }
+}
+
+set violations 0
+if {[file exists $out/antenna_drc.rpt]} {
+  set channel [open $out/antenna_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set corridor 0
+if {$rounds == 0} {
+  file copy -force $out/7_eco.odb $out/7_antenna.odb
+} else {
+  check_supply_pins
+  if {$level eq "rtr_port"} {
+    set corridor [corridor_metal4]
+  }
+  write_db $out/7_antenna.odb
+}
+
+set figures [open $out/antenna_figures.txt w]
+puts $figures "antenna_nets_before $antennas_before"
+puts $figures "diodes_added $diodes"
+puts $figures "rounds $rounds"
+puts $figures "antenna_nets $antennas"
+puts $figures "drc_violations $violations"
+puts $figures "corridor_metal4_shapes $corridor"
+close $figures
+puts "antenna: $antennas_before antenna nets after the eco route, $diodes diodes beside their gates in $rounds rounds, $antennas antenna nets and $violations violations left"
+if {$corridor > 0} {
+  utl::error FLW 87 "$corridor routed shapes on $corridor_layer inside the corridor"
+}
+if {$violations > 0 || $antennas > 0} {
+  utl::warn FLW 101 "the antenna stage leaves $violations violations and $antennas antenna nets"
+}
