@@ -79,13 +79,28 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL"} {
-      lappend diodes $iterm [$net getName]
-      $iterm disconnect
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
     }
+    lassign [$iterm getAvgXY] found diode_x diode_y
+    set gate {}
+    set gate_distance {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq $diode_cell} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $diode_x) + abs($load_y - $diode_y)}]
+      if {$gate eq {} || $distance < $gate_distance} {
+        set gate [list [[$load getInst] getName] [[$load getMTerm] getName]]
+        set gate_distance $distance
+      }
+    }
+    lappend diodes [list $iterm [$net getName] $gate]
+    $iterm disconnect
   }
 }
-puts "$tag: [expr {[llength $diodes] / 2}] antenna diodes off their nets for the repairs"
+puts "$tag: [llength $diodes] antenna diodes off their nets for the repairs"
 estimate_parasitics -placement
 utl::redirectStringBegin
 foreach corner $repair_corners {
@@ -97,8 +112,8 @@ if {$unresolved > 0} {
   utl::error FLW 97 "$unresolved SPEF nodes name no pin, first: [lindex [regexp -all -inline -line {^.*STA-1652.*$} $spef_messages] 0]"
 }
 set diode_names [dict create]
-foreach {iterm net_name} $diodes {
-  dict set diode_names [[$iterm getInst] getName] 1
+foreach diode $diodes {
+  dict set diode_names [[[lindex $diode 0] getInst] getName] 1
 }
 set unconnected 0
 foreach {line name} [regexp -all -inline -line {STA-1651\].* (\S+) not connected to net} $spef_messages] {
@@ -233,19 +248,36 @@ if {$level eq "rtr_port"} {
   odb::dbObstruction_destroy $corridor_cover
 }
 
-# the diodes back on their nets after the global route, so that it routes again only the nets that the
-# repair changed; a diode whose net the repair removed goes too
+# The diodes go back after the global route, so that it routes again only the nets that the repair
+# changed. Each goes on the net that now holds the gate nearest it: where the repair buffered a net, the
+# gates beside a diode can move to the buffer's net, and a diode left on the old one took its wire
+# 1.7 mm across the partition and shorted it to the supply straps. A diode with neither goes too.
+set diodes_moved 0
 set diodes_removed 0
-foreach {iterm net_name} $diodes {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL"} {
-    $iterm connect $net
-  } else {
+foreach diode $diodes {
+  lassign $diode iterm net_name gate
+  set net NULL
+  if {$gate ne {}} {
+    lassign $gate inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm $pin_name] getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    set net [$block findNet $net_name]
+  }
+  if {$net eq "NULL"} {
     odb::dbInst_destroy [$iterm getInst]
     incr diodes_removed
+    continue
   }
+  if {[$net getName] ne $net_name} {
+    incr diodes_moved
+  }
+  $iterm connect $net
 }
-puts "$tag: [expr {[llength $diodes] / 2 - $diodes_removed}] antenna diodes back on their nets, $diodes_removed removed"
+puts "$tag: [expr {[llength $diodes] - $diodes_removed}] antenna diodes back, $diodes_moved of them on their gate's new net, $diodes_removed removed"
 
 # The router neither reads back every wire of its own (DRT-1010 on wires that end in an extended point,
 # about 5% of the nets) nor keeps the untouched wires as they are, so every wire is routed again, along
@@ -290,7 +322,8 @@ set figures [open $out/${tag}_figures.txt w]
 foreach key {setup_wns_ns setup_tns_ns hold_wns_fast_ns hold_wns_slow_ns drv_violators} value $before {
   puts $figures "before_$key $value"
 }
-puts $figures "antenna_diodes_set_aside [expr {[llength $diodes] / 2}]"
+puts $figures "antenna_diodes_set_aside [llength $diodes]"
+puts $figures "antenna_diodes_moved $diodes_moved"
 puts $figures "antenna_diodes_removed $diodes_removed"
 puts $figures "sram_pin_buffers $sram_buffers"
 puts $figures "cells_added $added"

@@ -509,3 +509,102 @@ setup -0.006 ns. Release 1.4's eco script stays in the flow; the trial's
 script needs an antenna repair that does not rely on diodes near a crowded
 gate (the router's jumpers, or a buffer beside the gate) before it can
 replace it.
+
+Slew target, last-round hold margin and diodes beside gates
+-----------------------------------------------------------
+
+Three probes on the trial's build (``make signoff`` at the trial script,
+above) found the causes of its two misses.
+
+**Hold.** Read in sessions of their own at the fast corner, the path
+``u_tx.out_data[1]`` to ``tx_data[1]`` had +0.0671 ns on the last round's
+extraction (``7_eco_1.odb``), above the round's 0.05 ns margin, and
++0.0015 ns on the final one. Its clocks moved by 4 and 14 ps; its data net,
+which runs 474 um from the register at x = 3,191 um to the port register
+at x = 3,634 um, went from 0.0900 pF to 0.0610 pF when the last route
+moved it to another layer, and the register's clock-to-output fell from
+0.2412 to 0.2064 ns. On the same extraction 6 hold endpoints lay under
+0.05 ns, 99 under 0.08 ns and 170 under 0.1 ns (mode func).
+
+**Slew.** The earlier trial with a 0.1 ns hold margin in the partition's
+last round failed on setup through a ``nand4_1`` at 1.95 ns of slew (above).
+Pins over a transition limit, read from the trial's final databases at the
+slow corner with the final extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - partition
+     - top
+   * - 2.0 ns
+     - 9
+     - 3
+   * - 1.5 ns
+     - 239
+     - 124
+   * - 1.25 ns
+     - 520
+     - 553
+   * - 1.0 ns
+     - 1,487
+     - 1,476
+   * - 0.8 ns
+     - 3,109
+     - 3,661
+
+**Antenna.** On the trial's final top, the failing gate's Metal2 wire
+runs on one track (x = 1,797.6 to 1,799.5 um) from y = 1,164 um, where it
+meets the Metal3 wire from the driver, up past the D pin at y = 1,404.5 um
+to a Metal3 jog at y = 1,421.3 um: 257 um of Metal2 on that gate alone.
+The diodes of the earlier rounds stand at the wire's far end
+(y = 1,487 to 1,503 um) and join it on Metal3, so none of them is on that
+Metal2 island. The record above took the gate to have no room beside it;
+that was wrong. Outside fill, a 40 um window around the pin is 68% full,
+and the row below the flip-flop's is free from x = 1,776.96 to
+1,791.84 um, 6 um left of the pin. The repair still put its next diode at
+the far end::
+
+   [INFO GRT-0015] Inserted 1 diodes.
+   new ANTENNA_254 at 1788.0 1489.32 PLACED nets - - net13925
+
+A diode placed by script in the free sites nearest the pin (10.42 um from
+it), with a global route of the net and a detailed route, cleared the
+net: ``Found 0 net violations``, 0 DRC violations, two minutes of
+detailed routing on 6 threads. A diode placed there without the global
+route was left unconnected by the router.
+
+Two changes were tried and withdrawn on the way:
+
+- The top's last round with the route stage's 0.1 ns hold margin added two
+  hold buffers at the local port (``u_inject.in_data_q[14]``) and its
+  incremental global route stopped: ``[ERROR GRT-0116] Global routing
+  finished with congestion``. The top keeps the 0.05 ns margin.
+- The route stage's antenna repair on the global routes (with jumpers)
+  before each round's detailed route found 112 violations on the top's
+  global routes, inserted no jumper and 254 diodes, and then spent over
+  25 minutes on one thread in the global router's maze routing of their
+  nets (``GlobalRouter::updateDirtyRoutes`` under ``repairAntennas``) before
+  it was stopped. On the partition's first round it inserted 15 jumpers and
+  335 diodes and took a clock net's non-default rule off
+  (``GRT-0273 Disabled NDR (to reduce congestion)``). It is not in the
+  flow.
+
+The flow now takes the trial script with two changes in the partition, and
+a new stage:
+
+- The partition's repairs hold every transition to 1.0 ns
+  (``set_max_transition 1.25`` with the repair's 20% margin). In the first
+  round ``repair_design`` found 328 slew violations, resized 233 cells and
+  inserted 197 buffers, and ``repair_timing`` then found 3 setup endpoints
+  to repair, against 6 in the trial.
+- The partition's last round repairs hold to 0.1 ns.
+- ``flow/antenna.tcl`` (``make antenna-port``, ``make antenna-top``) reads
+  the eco stage's database and, while the antenna check fails, puts a diode
+  in the free sites nearest each failing gate, within 20 um and three rows,
+  routes its net globally and in detail, and checks again, up to three
+  times. With nothing to repair it passes the database on unchanged. A
+  report that names a pin missing from the database stops it
+  (``FLW-0099``), as does a failing count with no pin read from the report
+  (``FLW-0102``); both were seen to fire on a report written for the
+  purpose.
