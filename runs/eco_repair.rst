@@ -599,6 +599,19 @@ a new stage:
   inserted 197 buffers, and ``repair_timing`` then found 3 setup endpoints
   to repair, against 6 in the trial.
 - The partition's last round repairs hold to 0.1 ns.
+- Each diode goes back on the net of the gate nearest it. The first
+  ``make signoff`` with the slew target ended the partition's first round
+  with 7 shorts to the supply straps, all on one net::
+
+     violation type: Short
+        srcs: net:net4845 net:VSS
+        bbox = (224.0600, 102.0600) - (224.2600, 119.8450) on Layer Metal4
+
+  ``net4845`` was left with the input buffer ``input4846`` at x = 12.5 um,
+  the new long-wire buffer ``wire9253`` at x = 259.8 um and two diodes at
+  x = 1,948 and 1,965 um: the repair had moved the gates beside those
+  diodes to the new buffer's net, and the diodes went back on the old one.
+  That run was stopped in its second round.
 - ``flow/antenna.tcl`` (``make antenna-port``, ``make antenna-top``) reads
   the eco stage's database and, while the antenna check fails, puts a diode
   in the free sites nearest each failing gate, within 20 um and three rows,
