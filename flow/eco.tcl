@@ -199,11 +199,23 @@ puts "$tag: $sram_buffers buffers beside SRAM pins"
 # margin, since the last route took 0.066 ns of hold from a 470 um net. The top's incremental global
 # route stopped on congestion with two more hold buffers at the local port, so it keeps the stage's
 # margins.
+# The larger margin stays off the nets between the partition's pins and their port buffers, which the
+# hold repair then leaves for the nets beyond the buffers: with it, one more hold buffer on the input
+# cfg_timeout[9], whose pin stands inside the corridor among the configuration pins, made the route take
+# Metal4 there (four shorts, FLW-0087).
 set hold_margin $eco_hold_margin
+set kept_port_nets [list]
 if {$level eq "rtr_port"} {
   set_max_transition 1.25 [current_design]
   if {$eco_round == $eco_rounds} {
     set hold_margin $route_hold_margin
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_port_nets $net
+      }
+    }
   }
 }
 
@@ -212,8 +224,25 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100 -max_passes 4
 unset_case_analysis $test_ports
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $test_ports
+set port_hold_buffers 0
+foreach net $kept_port_nets {
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $before_hold [[$iterm getInst] getName]]} {
+      incr port_hold_buffers
+    }
+  }
+}
+puts "$tag: [llength $kept_port_nets] port nets kept from the hold repair, $port_hold_buffers new cells on them"
+if {$port_hold_buffers > 0} {
+  utl::error FLW 103 "the hold repair put $port_hold_buffers cells on port nets that it was to leave alone"
+}
 
 # only new and resized cells move: the rest are locked while the placement is legalized
 set changed 0
