@@ -219,16 +219,50 @@ if {$level eq "rtr_port"} {
   }
 }
 
+# The resizer builds its buffer trees from the global routes, and in the top's second round (make
+# signoff at 627fa04) it stopped on a net whose route reached one of its two pin locations:
+#   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_38782_/Y' and net '_23602_' at
+#   grid (1335600, 1378800): found route to 1 pins, expected 2
+# A net so named is kept from the repair, which starts again from where it stopped; any other stop, a
+# name that is not a net, or more than ten such nets stop the stage.
+proc repair_keeping_unbuilt {tag args} {
+  set block [ord::get_db_block]
+  set kept [list]
+  while 1 {
+    utl::redirectStringBegin
+    set failed [catch {{*}$args} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $text -> net_name]} {
+      utl::error FLW 104 "$tag: [lindex $args 0] stopped: $message"
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [llength $kept] >= 10} {
+      utl::error FLW 104 "$tag: [lindex $args 0] stopped on $net_name after [llength $kept] nets kept from it: $message"
+    }
+    $net setDoNotTouch 1
+    lappend kept $net
+    puts "$tag: RSZ-0074 on $net_name, which is kept from [lindex $args 0] as it starts again"
+  }
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  return [llength $kept]
+}
+
 unset_case_analysis $test_ports
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_keeping_unbuilt $tag repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100 -max_passes 4
+repair_keeping_unbuilt $tag repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100 -max_passes 4
 unset_case_analysis $test_ports
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_keeping_unbuilt $tag repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $test_ports
 set port_hold_buffers 0
 foreach net $kept_port_nets {
