@@ -101,6 +101,7 @@ eco-port: route-port
 	$(call stage,$(PORT)/eco.stamp,$(PORT)/7_route.odb flow/eco.tcl $(CONFIG) $(PORT_SDC),,\
 	  for round in 1 2; do \
 	    RTR_LEVEL=rtr_port RTR_ROUND=$$round RTR_ROUNDS=2 RTR_OUT=$(PORT) RTR_SDC="$(PORT_SDC)" \
+	    RTR_ECO_SEQUENCE= RTR_ECO_SETUP_MARGIN= RTR_ECO_PASSES= \
 	    $(TIME) -o $(PORT)/logs/eco_$$round.time \
 	    $(OPENROAD) flow/eco.tcl > $(PORT)/logs/eco_$$round.log 2>&1 || exit 1; \
 	  done)
@@ -247,13 +248,19 @@ route-top: grt-top
 	  $(OPENROAD) flow/top_route.tcl > $(TOP)/logs/route.log 2>&1)
 	@grep "^detailed route:" $(TOP)/logs/route.log
 
-# the top's repair takes a third round, since its second left a few endpoints within 10 ps
+# the top's repair takes a third round, since its second left a few endpoints within 10 ps; its setup
+# repair's moves, margin and passes (one value, or one for each round; empty takes the stage's defaults)
 TOP_ECO_ROUNDS := 3
+TOP_ECO_SEQUENCE :=
+TOP_ECO_SETUP_MARGIN :=
+TOP_ECO_PASSES :=
+TOP_ECO_SETTINGS := rounds=$(TOP_ECO_ROUNDS) sequence=$(TOP_ECO_SEQUENCE) margin=$(TOP_ECO_SETUP_MARGIN) passes=$(TOP_ECO_PASSES)
 
 eco-top: route-top
-	$(call stage,$(TOP)/eco.stamp,$(TOP)/7_route.odb $(PORT_ROUTED_VIEWS) flow/eco.tcl $(CONFIG) $(TOP_SDC),rounds=$(TOP_ECO_ROUNDS),\
+	$(call stage,$(TOP)/eco.stamp,$(TOP)/7_route.odb $(PORT_ROUTED_VIEWS) flow/eco.tcl $(CONFIG) $(TOP_SDC),$(TOP_ECO_SETTINGS),\
 	  for round in $$(seq $(TOP_ECO_ROUNDS)); do \
 	    RTR_LEVEL=rtr_top RTR_ROUND=$$round RTR_ROUNDS=$(TOP_ECO_ROUNDS) RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" \
+	    RTR_ECO_SEQUENCE="$(TOP_ECO_SEQUENCE)" RTR_ECO_SETUP_MARGIN="$(TOP_ECO_SETUP_MARGIN)" RTR_ECO_PASSES="$(TOP_ECO_PASSES)" \
 	    $(TIME) -o $(TOP)/logs/eco_$$round.time \
 	    $(OPENROAD) flow/eco.tcl > $(TOP)/logs/eco_$$round.log 2>&1 || exit 1; \
 	  done)

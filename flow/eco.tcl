@@ -253,10 +253,37 @@ proc repair_keeping_unbuilt {tag args} {
   return [llength $kept]
 }
 
+# The setup repair's moves, margin and passes: the stage's defaults, or those that the Makefile gives a
+# level (RTR_ECO_SEQUENCE; RTR_ECO_SETUP_MARGIN and RTR_ECO_PASSES, each one value or one for each
+# round); the values in use are printed with the round's figures.
+proc round_setting {name default} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    return $default
+  }
+  set values $::env($name)
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  if {[llength $values] != $::eco_rounds} {
+    utl::error FLW 105 "$name gives [llength $values] values for $::eco_rounds rounds"
+  }
+  return [lindex $values [expr {$::eco_round - 1}]]
+}
+set setup_sequence [round_setting RTR_ECO_SEQUENCE "sizeup,swap,buffer"]
+set setup_margin [round_setting RTR_ECO_SETUP_MARGIN $eco_setup_margin]
+set setup_passes [round_setting RTR_ECO_PASSES 4]
+if {![string is double -strict $setup_margin] || $setup_margin < 0} {
+  utl::error FLW 105 "setup margin '$setup_margin' is not a non-negative number"
+}
+if {![string is integer -strict $setup_passes] || $setup_passes < 1} {
+  utl::error FLW 105 "setup passes '$setup_passes' is not a positive integer"
+}
+puts "$tag: setup repair with the moves $setup_sequence to a margin of $setup_margin ns in at most $setup_passes passes"
+
 unset_case_analysis $test_ports
 repair_keeping_unbuilt $tag repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set_case_analysis 0 $test_ports
-repair_keeping_unbuilt $tag repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -repair_tns 100 -max_passes 4
+repair_keeping_unbuilt $tag repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence -repair_tns 100 -max_passes $setup_passes
 unset_case_analysis $test_ports
 set before_hold [dict create]
 foreach inst [$block getInsts] {
