@@ -248,11 +248,14 @@ route-top: grt-top
 	  $(OPENROAD) flow/top_route.tcl > $(TOP)/logs/route.log 2>&1)
 	@grep "^detailed route:" $(TOP)/logs/route.log
 
-# the top's repair takes a third round, since its second left a few endpoints within 10 ps; its setup
-# repair's moves, margin and passes (one value, or one for each round; empty takes the stage's defaults)
+# The top's repair takes a third round, since its second left a few endpoints within 10 ps. Its setup
+# repair's moves, margin and passes are one value, or one for each round; empty takes the stage's
+# defaults. The last route moved the allocator's paths by 0.035 to 0.128 ns below the repair's figure
+# (the third round by hand on one database at margins of 0.1, 0.2 and 0.3 ns), and the repair reaches
+# only part of its margin there, so the last round repairs to 0.3 ns.
 TOP_ECO_ROUNDS := 3
 TOP_ECO_SEQUENCE :=
-TOP_ECO_SETUP_MARGIN :=
+TOP_ECO_SETUP_MARGIN := 0.1 0.1 0.3
 TOP_ECO_PASSES :=
 TOP_ECO_SETTINGS := rounds=$(TOP_ECO_ROUNDS) sequence=$(TOP_ECO_SEQUENCE) margin=$(TOP_ECO_SETUP_MARGIN) passes=$(TOP_ECO_PASSES)
 
