@@ -920,3 +920,10 @@ repairs to 0.3 ns and its first two to 0.1 ns (branch commit f7164ce).
 At 0.3 ns the repair stopped on RSZ-0074 eight times, each time on a net
 that the restart then kept from it; the stage stops at more than ten
 (``FLW-0104``), so a build whose repair meets more such nets stops there.
+
+``make signoff`` at f7164ce (release 1.5, ``signoff_release_1_5.rst``) ran
+the top's three rounds with these settings on 8 threads. Its third round
+printed the same eight restarts, and its ``7_eco.odb``, ``final.odb`` and
+``final.v`` are identical byte for byte to the run at 0.3 ns above and to
+the same round on 7 threads. The top's sign-off read setup +0.071 ns and
+hold +0.055 ns, and flat timing +0.002 ns and +0.038 ns.

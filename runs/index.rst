@@ -603,3 +603,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
      - 0
      - 
+   * - release 1.5: ``make signoff`` on a clean clone, 8 threads, build seeded from a build of the same partition inputs (``signoff_release_1_5.rst``)
+     - f7164ce
+     - partition SIGNOFF PASS; top SIGNOFF OPEN on the aspect goal alone; every project check passes
+     - +0.065 (partition), +0.071 (top), +0.002 (flat)
+     - 0.00
+     - +0.076 (partition), +0.055 (top), +0.038 (flat)
+     - 0 (both)
+     - 0
+     - 542,290 (top)

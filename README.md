@@ -13,40 +13,47 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ![rtr_top after routing](runs/rtr_top_route.png)
 
-The top of release 1.4 (`make signoff` at 5e030a2), drawn from its final
+The top of release 1.5 (`make signoff` at f7164ce), drawn from its final
 DEF with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 5e030a2, built by `make signoff` on a clean clone
-beside the checkout. Its partition stages were those of releases 1.2 and
-1.3, taken by their content hashes, with the partition's views written
-again, and its top stages came from a scratch build with the same inputs
-(records: [runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst),
-[runs/clock_balance.rst](runs/clock_balance.rst)). **The partition
-`rtr_port` is signed off (SIGNOFF PASS, 29 checks). The top `rtr_top`
-reads SIGNOFF OPEN with 29 checks passed: every check passes, timing
-included, and only the outline's aspect goal stays open, because the
-locked limit names figures that the sign-off does not measure. Every
-project check passes, flat timing of both levels included, and `make
-signoff` reported no failed step.**
+Release 1.5 is commit f7164ce, built by `make signoff` on a clean clone
+beside the checkout. Its flow is release 1.4's with a new eco stage and an
+antenna stage after it: the trees' buffers renamed apart from their nets
+so that the rounds read every clock net's parasitics, the antenna diodes
+off their nets during the repairs, the partition's transitions held to
+1.0 ns and its last round repaired to the route stage's hold margin away
+from the nets at its pins, a repair that meets RSZ-0074 started again
+without that net, SRAM pin buffers started on the logic's side, and the
+top's last round repaired to a 0.3 ns setup margin. Its partition stages
+up to detailed routing and the top's up to detailed routing were taken by
+their content hashes from a build of the same inputs; the rest ran in the
+release run (records: [runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst),
+[runs/eco_repair.rst](runs/eco_repair.rst)). **The partition `rtr_port` is
+signed off (SIGNOFF PASS, 29 checks). The top `rtr_top` reads SIGNOFF OPEN
+with 29 checks passed: every check passes, timing included, and only the
+outline's aspect goal stays open, because the locked limit names figures
+that the sign-off does not measure. Every project check passes, flat
+timing of both levels included, and `make signoff` reported no failed
+step.**
 
-- `rtr_port`: SIGNOFF PASS. Setup +0.092 ns and hold +0.006 ns, the
-  layout of releases 1.2 and 1.3
-  ([runs/eco_repair.rst](runs/eco_repair.rst)).
-- `rtr_top`: SIGNOFF OPEN on the aspect goal alone. Setup +0.050 ns and
-  hold +0.031 ns; port skew 0.359 ns against 0.5 ns.
-- Flat timing now passes in every mode and corner (setup +0.050 ns, hold
-  +0.006 ns; release 1.3 -0.051 ns and -0.034 ns). The top's tree now
-  meets the partitions' registers, not a point 0.39 ns before them, and the
-  partition's views are written at the clock-pin transition that the top
-  delivers, which its outer partitions' larger branch buffers keep near
-  0.16 ns ([runs/clock_balance.rst](runs/clock_balance.rst)).
+- `rtr_port`: SIGNOFF PASS. Setup +0.065 ns and hold +0.076 ns (release
+  1.4: +0.092 ns and +0.006 ns).
+- `rtr_top`: SIGNOFF OPEN on the aspect goal alone. Setup +0.071 ns and
+  hold +0.055 ns (release 1.4: +0.050 ns and +0.031 ns); port skew
+  0.359 ns against 0.5 ns.
+- Flat timing passes in every mode and corner: setup +0.002 ns on the link
+  input `rx2_valid` into `u_port2`, hold +0.038 ns (release 1.4:
+  +0.050 ns and +0.006 ns). Every hold margin is larger than release
+  1.4's; flat setup is smaller.
 
-Releases 1.3 (fcecbfb), 1.2 (d957751), 1.1 (0a0b9bc) and 1.0 (514a811) are
-recorded in [runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst),
+Releases 1.4 (5e030a2), 1.3 (fcecbfb), 1.2 (d957751), 1.1 (0a0b9bc) and
+1.0 (514a811) are recorded in
+[runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst),
+[runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst),
 [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst),
 [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst) and
 [runs/signoff_release_1_0.rst](runs/signoff_release_1_0.rst).
@@ -68,10 +75,9 @@ reference model (dc4014d).
 
 ## Targets and results
 
-Figures are from release 1.4 (`make signoff` at 5e030a2 on a clean clone,
-its partition's stages those of release 1.2 and its top's stages from a
-scratch build with the same inputs;
-[runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)) unless the
+Figures are from release 1.5 (`make signoff` at f7164ce on a clean clone,
+its stages up to detailed routing taken from a build with the same inputs;
+[runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst)) unless the
 row names another run. Slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and 220 ps of setup uncertainty; hold is at the fast corner. Placement
 slack uses ideal clocks, the later stages propagated clocks, and the final
@@ -88,15 +94,15 @@ figures extracted parasitics.
 | partition outline | 1,774,600 um2 | 3,667.68 x 483.84 um, 1,774,570 um2 | partition sign-off |
 | top outline | 9,782,000 um2, aspect 1.35 to 1.45 | 3,708.00 x 2,638.02 um, 9,781,778 um2, aspect 1.406 (the aspect goal itself errors) | top sign-off |
 | placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top +0.342 ns, with the allocator's clock pins 1.0 ns late | flow |
-| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.867 ns at a register on the allocator's root, which is 1.0 ns late on purpose; the top's own registers 3.535 to 4.867 ns (over its share), partitions 2.48 to 2.51 ns of their own | `make clock-tree` |
+| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.839 ns at a register on the allocator's root, which is 1.0 ns late on purpose; the top's own registers 3.501 to 4.839 ns (over its share), partitions 2.467 to 2.504 ns of their own | `make clock-tree` |
 | global route | no overflow | partition 0, top 0 | flow |
 | detailed route | 0 DRC, 0 antenna, no Metal4 in the corridor | 0, 0 and 0 at both levels; sign-off drc, lvs, routing and antenna pass at both | flow, both sign-off runs |
-| routed slack, partition | 0 | setup +0.092 ns, hold +0.006 ns (flow +0.079 ns, +0.006 ns) | partition sign-off |
-| routed slack, top | 0 | setup +0.050 ns, hold +0.031 ns (flow the same) | top sign-off |
+| routed slack, partition | 0 | setup +0.065 ns, hold +0.076 ns (flow +0.032 ns, +0.092 ns) | partition sign-off |
+| routed slack, top | 0 | setup +0.071 ns, hold +0.055 ns (flow +0.094 ns, +0.055 ns) | top sign-off |
 | port skew, top | 0.5 ns from the mean arrival | 0.359 ns at the slow corner (`timeout[11]`) | top sign-off |
-| flat timing, both levels | 0 | setup +0.050 ns at slow in func and mbist, shift +6.060 ns; hold +0.006 ns at fast in every mode | `make flat-timing` |
-| power | 505.9 mW budget (1.25 times the power virus) | 404.95 mW (partitions 85.97 mW each, alone); power virus 396.50 mW | top sign-off; `make virus-report` |
-| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 3.00 mV (VDD), 3.01 mV (VSS); top 7.96 mV (VDD), 8.04 mV (VSS); at 1.25 times the power virus: partition 3.42 / 3.52 mV, top 9.85 / 9.97 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
+| flat timing, both levels | 0 | setup +0.002 ns at slow in func and mbist (`rx2_valid` into `u_port2`), shift +6.069 ns; hold +0.038 ns at fast in every mode | `make flat-timing` |
+| power | 505.9 mW budget (1.25 times the power virus) | 405.98 mW (partitions 86.31 mW each, alone); power virus 397.60 mW | top sign-off; `make virus-report` |
+| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.92 mV (VDD), 2.91 mV (VSS); top 7.73 mV (VDD), 8.43 mV (VSS); at 1.25 times the power virus (release 1.4): partition 3.42 / 3.52 mV, top 9.85 / 9.97 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
 | partition sign-off | SIGNOFF PASS | **PASS** (29 pass) | partition sign-off |
 | top sign-off | SIGNOFF PASS | OPEN (29 pass; only the aspect goal open, whose limit names figures that the sign-off does not measure) | top sign-off |
 
@@ -105,17 +111,17 @@ The project's own checks on the final databases and netlists
 
 | check | result |
 |---|---|
-| `make flat-timing` | PASS: setup +0.050 ns at slow in func and mbist (shift +6.060 ns); hold +0.006 ns at fast, +0.067 ns at typ, +0.074 ns at slow |
-| `make clock-tree` | PASS: 4.867 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.535 to 4.867 ns, over their planned 2.0 ns share |
+| `make flat-timing` | PASS: setup +0.002 ns at slow in func and mbist (shift +6.069 ns); hold +0.038 ns at fast, +0.115 ns at typ, +0.210 ns at slow |
+| `make clock-tree` | PASS: 4.839 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.501 to 4.839 ns, over their planned 2.0 ns share |
 | `make clock-slew` | PASS in every mode and corner |
 | `make scan-sim` | PASS: 4 chains of the partition, 21 chains of the top, 0 failing |
 | `make reset-sim` | PASS at both levels |
-| `make mbist-sim` | PASS: `BIST_STATUS` 0x0000000f about 1,587 cycles after the start; `u_port0` busy for 1,555 cycles; refused starts on an enabled and a busy port. With one SRAM data bit tied to 0 (`MBIST_ARGS="--break-sram 5"`, run after `make signoff` on the same build) it read 0x000000ff and failed, as it must |
-| `make ir` | partition 2.53 / 2.51 mV (VDD / VSS) at 79.8 mW; top 7.36 / 7.40 mV at 354.0 mW |
+| `make mbist-sim` | PASS: `BIST_STATUS` 0x0000000f about 1,587 cycles after the start; `u_port0` busy for 1,555 cycles; refused starts on an enabled and a busy port. With one SRAM data bit tied to 0 (`MBIST_ARGS="--break-sram 5"`, run after release 1.4's `make signoff` on its build) it read 0x000000ff and failed, as it must |
+| `make ir` | partition 2.53 / 2.45 mV (VDD / VSS) at 80.1 mW; top 7.14 / 7.72 mV at 355.2 mW |
 | `make check-grid` | PASS at both levels |
 | `make check` | PASS |
 | `make views` | PASS: both levels' views in `build/views`, each GDS read with 0 errors |
-| `make virus-report` | PASS: 396.50 mW on the final netlists (partitions 84.0 to 84.4 mW, the top's own cells 59.6 mW), 330.4 mA a rail |
+| `make virus-report` | PASS: 397.60 mW on the final netlists (partitions 84.3 to 84.7 mW, the top's own cells 59.5 mW), 331.3 mA a rail |
 | `make ir-virus` | run after `make signoff` on the same build: release 1.4 at 1.25 times the power virus (495.6 mW): partition 3.42 / 3.52 mV, top 9.85 / 9.97 mV (VDD / VSS), limit 15 mV; release 1.3 10.50 / 10.10 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
@@ -130,7 +136,10 @@ trees with the top's clock gates on a root of their own and the
 allocator's registers on another, 1.0 ns late, which the top's placement
 already sees, global routes without overflow, rounds of repair on
 extracted parasitics after detailed routing (two in the partition, three
-in the top), with buffers beside SRAM inputs near their slew limit, fill,
+in the top, every clock net with its parasitics and the antenna diodes
+kept out of the repairs' fanout), with buffers beside SRAM inputs near
+their slew limit, an antenna stage that puts a diode beside each gate
+whose net still fails, fill,
 GDS with the partitions merged, hand-off views of both levels (`make
 views`), the power virus's activity and power on the final netlists, the
 memory BIST on the final netlists with its failing cases, and the
@@ -154,67 +163,31 @@ Open:
   own that define those names from the measured figures do not help,
   since a formula reads only measured figures
   ([runs/outline_aspect.rst](runs/outline_aspect.rst)).
-- The margins are small: the top's setup +0.050 ns (inside the
-  allocator's one-cycle decision) and hold +0.031 ns, the partition's hold
-  +0.006 ns, and flat hold +0.006 ns. The insertion through the hierarchy
-  is 4.867 ns against 5.1 ns, since the allocator's root is 1.0 ns after
-  the partitions' registers.
+- The margins are small: flat setup +0.002 ns on the link input
+  `rx2_valid` into `u_port2` (the top's sign-off reads that path at
+  +0.071 ns through the partition's view), the partition's setup
+  +0.065 ns, the top's setup +0.071 ns (the same link input; the
+  allocator's one-cycle decision +0.094 ns in the flow's figures), and
+  flat hold +0.038 ns. The insertion
+  through the hierarchy is 4.839 ns against 5.1 ns, since the allocator's
+  root is 1.0 ns after the partitions' registers.
 - Each partition view is written for one clock-pin transition (0.16 ns at
   the slow corner), while the inner partitions' pins see about 0.09 ns, so
-  the top's sign-off reads their boundary paths about 0.03 ns apart from
-  flat timing, which reads each pin's own transition
-  ([runs/clock_balance.rst](runs/clock_balance.rst)).
-- The eco stage's rounds read 41 clock nets of the partition and 12 of
-  the top without wire parasitics, because the trees' buffers share their
-  nets' names, so the repair sees the SRAMs' clocks up to 0.27 ns early.
-  The final extraction and the sign-off read them correctly. A correction
-  (renaming the buffers before extraction) went through `make signoff` at
-  74f986b: the partition's sign-off passed (setup +0.068 ns, hold
-  +0.005 ns), but the top's last route left setup at -0.159 ns on 7
-  allocator endpoints, so the flow stays at release 1.4's script
-  ([runs/eco_repair.rst](runs/eco_repair.rst), Clock nets without
-  parasitics).
-- The route after each eco round moves nets whose guides or neighbours
-  change, and weak gates on long wires turn that into tenths of a
-  nanosecond, more than the rounds' margins. A trial with a 0.1 ns hold
-  margin in the partition's last round ended at setup -0.264 ns. Holding
-  the partition's transitions to 1.0 ns in the repairs cut the first
-  round's setup endpoints from 6 to 3, but with the same 0.1 ns margin the
-  second round put a hold buffer on an input port whose pin stands inside
-  the corridor, the route took Metal4 there, and the stage stopped
-  (`FLW-0087`). With the nets at the partition's pins kept from that
-  margin, `make signoff` at 627fa04 (branch) passed the partition's
-  sign-off at setup +0.065 ns and hold +0.076 ns (release 1.4: +0.092 ns
-  and +0.006 ns), and its second round routed in 15 and 14 iterations.
-- The eco rounds' `repair_design` counts the route's antenna diodes as
-  fanout (limit 8), which the sign-off does not, and splits nets of eight
-  gates and a diode in every round; in 74f986b's run that put a buffer in
-  series on the allocator's path in each of the top's three rounds. A
-  trial script that takes the diodes off their nets for the repairs passed
-  the partition's sign-off but left one antenna net in the top
-  (`net13925`, ratio 229.67 against 200) and flat hold at -0.001 ns. That
-  net's diodes stood at the far end of a 257 um Metal2 run and joined it on
-  Metal3, while free sites lay within 10 um of the gate; a diode placed
-  there by the trial's antenna stage, with a route of its net, cleared it
-  on the trial's top. The trial also put diodes back on nets that the repair had buffered
-  (51 in one round); they now go on the net of the gate nearest them, and
-  on the trial's top the flow then ended at setup +0.026 ns, hold
-  +0.040 ns and no antenna net (flow figures, not signed off). In
-  `make signoff` at 627fa04 the top's second eco round stopped inside the
-  resizer (`RSZ-0074`, a buffer tree that the global routes of one net
-  could not build), so the top was not built there. The trial now keeps
-  such a net from the repair and starts the repair again; finished that
-  way by hand on the run's top, the flow ended at setup +0.005 ns and hold
-  +0.041 ns (flow figures, not signed off), below release 1.4's setup. The
-  combined trial ([runs/eco_trial.patch](runs/eco_trial.patch)) has not
-  passed `make signoff` at both levels, so the flow keeps release 1.4's
-  script
-  ([runs/eco_repair.rst](runs/eco_repair.rst), Antenna diodes counted as
-  fanout; Slew target, last-round hold margin and diodes beside gates;
-  Port nets kept from the last round's hold margin).
-- The eco stage places each SRAM pin buffer toward the partition's middle,
-  inside the SRAM, and the legalizer moves it to the logic's side; the
-  corrected start was used in the runs above but is not in the flow.
+  the top's sign-off reads their boundary paths apart from flat timing,
+  which reads each pin's own transition and the top's wire into the pin
+  ([runs/clock_balance.rst](runs/clock_balance.rst)); on `rx2_valid` the
+  two differ by 0.069 ns in release 1.5
+  ([runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst)).
+- The route after each eco round routes every net again along the kept
+  guides, and moved the top's allocator paths by 0.035 to 0.128 ns below
+  the repair's figure in four runs of the same round; the top's last
+  round therefore repairs to 0.3 ns, where its repair met RSZ-0074 on
+  eight nets and went on without them. The stage stops at more than ten
+  such nets (`FLW-0104`), so another build whose repair meets more of them
+  stops there ([runs/eco_repair.rst](runs/eco_repair.rst), The top's last
+  round: setup margin).
+- The drop maps at 1.25 times the power virus (`make ir-virus`) are those
+  of release 1.4; they were not drawn again on release 1.5's layout.
 
 ## Building
 
@@ -226,7 +199,7 @@ inputs changes. `build/` holds every output and is never committed.
 |---|---|
 | `make place-port` | synthesis, floorplan, grid and placement of `rtr_port` |
 | `make abstract-port` | the partition's LEF (Metal4 corridor open, and a copy without Metal5 for the top's flow) and Liberty at each corner |
-| `make gds-port views-port` | clock tree, global and detailed routing, the repair on extracted parasitics with its new route (`eco`), finishing, GDS and hand-off views of `rtr_port` |
+| `make gds-port views-port` | clock tree, global and detailed routing, the repair on extracted parasitics with its new route (`eco`), a diode beside each gate whose net still fails (`antenna`), finishing, GDS and hand-off views of `rtr_port` |
 | `make place-top` | synthesis, floorplan, grid and placement of `rtr_top` on the partition's abstract |
 | `make gds-top views-top` | the top's clock tree, routing, repair after routing, finishing, GDS with the partitions merged, and its hand-off views |
 | `make views` | both levels' hand-off views, checked, in `build/views` |
