@@ -603,6 +603,31 @@ now at the band's north edge under the corridors' column.
 
    ``rtr_top``, release 1.4, 1.25 times the virus (495.6 mW).
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 (``make signoff`` at f7164ce) was solved the same way in its
+build folder after the release run, with ``make ir-virus`` and then ``make
+ir-virus IR_VIRUS_LABEL=" (release 1.5, 1.25 x power virus)"``, from the
+Makefile of f7164ce:
+
+::
+
+   rtr_port 1.5:  105.9 mW (1.25 x 84.7 mW), VDD 3.51 mV at FILLER_7_1860 (897.8, 30.2), VSS 3.52 mV at clkload32 (3115.0, 56.3)
+   rtr_top 1.5:   497.0 mW (1.25 x 397.6 mW), VDD 9.57 mV at wire19147 (1936.8, 1569.2), VSS 10.37 mV at place17946 (1567.4, 1564.6)
+
+Placement and grid are those of release 1.4. The worst points lie at the
+band's north edge, under the corridors' column on VDD and 370 um west of
+it on VSS, within the 15 mV limit.
+
+.. figure:: rtr_port_ir_1p25_virus_release_1_5.png
+
+   ``rtr_port``, release 1.5, 1.25 times the virus (105.9 mW).
+
+.. figure:: rtr_top_ir_1p25_virus_release_1_5.png
+
+   ``rtr_top``, release 1.5, 1.25 times the virus (497.0 mW).
+
 Runs
 ~~~~
 

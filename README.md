@@ -102,7 +102,7 @@ figures extracted parasitics.
 | port skew, top | 0.5 ns from the mean arrival | 0.359 ns at the slow corner (`timeout[11]`) | top sign-off |
 | flat timing, both levels | 0 | setup +0.002 ns at slow in func and mbist (`rx2_valid` into `u_port2`), shift +6.069 ns; hold +0.038 ns at fast in every mode | `make flat-timing` |
 | power | 505.9 mW budget (1.25 times the power virus) | 405.98 mW (partitions 86.31 mW each, alone); power virus 397.60 mW | top sign-off; `make virus-report` |
-| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.92 mV (VDD), 2.91 mV (VSS); top 7.73 mV (VDD), 8.43 mV (VSS); at 1.25 times the power virus (release 1.4): partition 3.42 / 3.52 mV, top 9.85 / 9.97 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
+| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.92 mV (VDD), 2.91 mV (VSS); top 7.73 mV (VDD), 8.43 mV (VSS); at 1.25 times the power virus: partition 3.51 / 3.52 mV, top 9.57 / 10.37 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
 | partition sign-off | SIGNOFF PASS | **PASS** (29 pass) | partition sign-off |
 | top sign-off | SIGNOFF PASS | OPEN (29 pass; only the aspect goal open, whose limit names figures that the sign-off does not measure) | top sign-off |
 
@@ -122,7 +122,7 @@ The project's own checks on the final databases and netlists
 | `make check` | PASS |
 | `make views` | PASS: both levels' views in `build/views`, each GDS read with 0 errors |
 | `make virus-report` | PASS: 397.60 mW on the final netlists (partitions 84.3 to 84.7 mW, the top's own cells 59.5 mW), 331.3 mA a rail |
-| `make ir-virus` | run after `make signoff` on the same build: release 1.4 at 1.25 times the power virus (495.6 mW): partition 3.42 / 3.52 mV, top 9.85 / 9.97 mV (VDD / VSS), limit 15 mV; release 1.3 10.50 / 10.10 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
+| `make ir-virus` | run after `make signoff` on the same build: release 1.5 at 1.25 times the power virus (497.0 mW): partition 3.51 / 3.52 mV, top 9.57 / 10.37 mV (VDD / VSS), limit 15 mV; release 1.4 9.85 / 9.97 mV; release 1.3 10.50 / 10.10 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
 
@@ -186,9 +186,6 @@ Open:
   such nets (`FLW-0104`), so another build whose repair meets more of them
   stops there ([runs/eco_repair.rst](runs/eco_repair.rst), The top's last
   round: setup margin).
-- The drop maps at 1.25 times the power virus (`make ir-virus`) are those
-  of release 1.4; they were not drawn again on release 1.5's layout.
-
 ## Building
 
 The flow is the project's own Yosys and OpenROAD Tcl, one script a stage with
