@@ -96,16 +96,24 @@ route-port: grt-port
 	  $(OPENROAD) flow/route.tcl > $(PORT)/logs/route.log 2>&1)
 	@grep "^detailed route:" $(PORT)/logs/route.log
 
-# repair on extracted parasitics, routed again where it changed the netlist
-eco-port: route-port
-	$(call stage,$(PORT)/eco.stamp,$(PORT)/7_route.odb flow/eco.tcl $(CONFIG) $(PORT_SDC),,\
-	  for round in 1 2; do \
-	    RTR_LEVEL=rtr_port RTR_ROUND=$$round RTR_ROUNDS=2 RTR_OUT=$(PORT) RTR_SDC="$(PORT_SDC)" \
-	    RTR_ECO_SEQUENCE= RTR_ECO_SETUP_MARGIN= RTR_ECO_PASSES= \
-	    $(TIME) -o $(PORT)/logs/eco_$$round.time \
-	    $(OPENROAD) flow/eco.tcl > $(PORT)/logs/eco_$$round.log 2>&1 || exit 1; \
-	  done)
-	@grep -h "^eco" $(PORT)/logs/eco_1.log $(PORT)/logs/eco_2.log
+# repair on extracted parasitics, routed again where it changed the netlist: two rounds, each a stage of
+# its own, so that a change to the last round's inputs starts from the first round's database; the last
+# round also reads the repair-only constraints of PORT_ECO_SDC (the link inputs at their measured arrival)
+PORT_ECO_SDC ?= constraints/rtr_port_eco.sdc
+PORT_ECO_ENV = RTR_LEVEL=rtr_port RTR_ROUNDS=2 RTR_OUT=$(PORT) RTR_ECO_SEQUENCE= RTR_ECO_SETUP_MARGIN= RTR_ECO_PASSES=
+
+.PHONY: eco-1-port
+eco-1-port: route-port
+	$(call stage,$(PORT)/eco_1.stamp,$(PORT)/7_route.odb flow/eco.tcl $(CONFIG) $(PORT_SDC),round=1 rounds=2,\
+	  $(PORT_ECO_ENV) RTR_ROUND=1 RTR_SDC="$(PORT_SDC)" $(TIME) -o $(PORT)/logs/eco_1.time \
+	  $(OPENROAD) flow/eco.tcl > $(PORT)/logs/eco_1.log 2>&1)
+	@grep -h "^eco" $(PORT)/logs/eco_1.log
+
+eco-port: eco-1-port
+	$(call stage,$(PORT)/eco.stamp,$(PORT)/7_eco_1.odb flow/eco.tcl $(CONFIG) $(PORT_SDC) $(PORT_ECO_SDC),round=2 rounds=2,\
+	  $(PORT_ECO_ENV) RTR_ROUND=2 RTR_SDC="$(PORT_SDC) $(PORT_ECO_SDC)" $(TIME) -o $(PORT)/logs/eco_2.time \
+	  $(OPENROAD) flow/eco.tcl > $(PORT)/logs/eco_2.log 2>&1)
+	@grep -h "^eco" $(PORT)/logs/eco_2.log
 
 # a diode beside each gate that the eco route's antenna repair left failing
 antenna-port: eco-port
