@@ -2,16 +2,20 @@
 # and the views keep the plan's budgets.
 #
 # The plan gives the link inputs 3.1 ns after the mean arrival at the partition's registers: the
-# specification's 2.9 ns at the top's pins and 0.2 ns for the top's wire. Flat timing of release 1.5
-# (slow corner, func) read rx2_valid into u_port2's u_rx.crc_data at +0.002 ns, where the partition alone
-# reads +0.090 ns: the input arrives 0.088 ns later than the budget assumes. The top's input buffer and
-# wire take 0.12 ns; the top's mean arrival, which the link budgets count from, lies about 0.08 ns after
-# the partitions' registers, since the allocator's registers are clocked 1.0 ns late; and the top's tree
-# ahead of the partition's clock pin (about 1.1 ns) is timed late for the launch and early for the
-# capture, about 0.11 ns of on-chip variation that the partition alone does not see. That is 3.19 ns.
-# The last round times the link inputs at 3.4 ns, 0.2 ns over the measured arrival, so that a rebuilt
-# top has room. Of the link inputs only rx_valid, which enables the CRC register, came within 1.9 ns of
-# its budget in release 1.5's partition.
+# specification's 2.9 ns at the top's pins and 0.2 ns for the top's side. Flat timing of release 1.5
+# (slow corner, func) reads rx2_valid into u_port2's u_rx.crc_data[25] at +0.002 ns, where the partition
+# alone reads +0.090 ns. By the two runs' paths, the input reaches the partition 0.091 ns later than the
+# budget assumes:
+#   - the top's input buffer and wire take 0.106 ns more than the partition's own input;
+#   - the top's tree ahead of u_port2's first clock buffer is timed late (1.168 ns) for the reference
+#     and early (1.057 ns) for the capture, 0.111 ns of on-chip variation with no common path to credit,
+#     which the partition alone does not see;
+#   - the reference register at the mean arrival over both levels (in u_port3) lies 0.074 ns later,
+#     counted from its partition's first clock buffer, than the partition's own reference register;
+# together 0.291 ns against the 0.2 ns, or an arrival at 3.191 ns. The last round times the link inputs at
+# 3.4 ns, about 0.2 ns over that, so that a top rebuilt on the new partition has room. Of the link inputs
+# only rx_valid, which enables the CRC register, came within 1.9 ns of its budget in release 1.5's
+# partition.
 source /opt/signoff/sdc.tcl
 set eco_core_clock [at_mean_arrival clk]
 set_input_delay {*}$eco_core_clock -max 3.4 [get_ports rx_*]
