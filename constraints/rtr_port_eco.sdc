@@ -7,11 +7,13 @@
 # alone reads +0.090 ns. By the two runs' paths, the input reaches the partition 0.091 ns later than the
 # budget assumes:
 #   - the top's input buffer and wire take 0.106 ns more than the partition's own input;
-#   - the top's tree ahead of u_port2's first clock buffer is timed late (1.168 ns) for the reference
-#     and early (1.057 ns) for the capture, 0.111 ns of on-chip variation with no common path to credit,
-#     which the partition alone does not see;
-#   - the reference register at the mean arrival over both levels (in u_port3) lies 0.074 ns later,
-#     counted from its partition's first clock buffer, than the partition's own reference register;
+#   - the top's tree adds 1.168 ns late (for the reference) and 1.057 ns early (for the capture) at
+#     u_port2's first clock buffer over the partition alone, 0.111 ns of on-chip variation with no
+#     common path to credit, which the partition alone does not see;
+#   - the flat run's reference register, at the mean arrival over both levels, is in u_port3 and is
+#     clocked 0.074 ns later than u_port2's first clock buffer plus the partition's own reference
+#     latency: 0.029 ns since u_port3's first clock buffer is later than u_port2's, and 0.045 ns from
+#     its place in u_port3's tree;
 # together 0.291 ns against the 0.2 ns, or an arrival at 3.191 ns. The last round times the link inputs at
 # 3.4 ns, about 0.2 ns over that, so that a top rebuilt on the new partition has room. Of the link inputs
 # only rx_valid, which enables the CRC register, came within 1.9 ns of its budget in release 1.5's
