@@ -927,3 +927,20 @@ printed the same eight restarts, and its ``7_eco.odb``, ``final.odb`` and
 ``final.v`` are identical byte for byte to the run at 0.3 ns above and to
 the same round on 7 threads. The top's sign-off read setup +0.071 ns and
 hold +0.055 ns, and flat timing +0.002 ns and +0.038 ns.
+
+The partition's last round: link inputs
+---------------------------------------
+
+Release 1.5's flat timing met setup by 2 ps on ``rx2_valid``, a path that
+the partition alone read at +0.090 ns, so its last round, repairing to
+0.1 ns, left it alone. The input reaches the partition 0.091 ns later than
+its 3.1 ns budget assumes (``link_input_budget.rst``). The partition's
+two rounds are now stages of their own (``eco-1-port``, ``eco-port`` in
+the Makefile), so that the last round's inputs can change without running
+the first round again, and the last round also reads
+``constraints/rtr_port_eco.sdc``, which times the link inputs at 3.4 ns.
+In ``make signoff`` at 5119906 (release 1.6, ``signoff_release_1_6.rst``)
+that round met the ``rx_valid`` paths with one more resize, flat timing
+read the link inputs by hand at +0.245 ns or more, and the partition's own setup
+fell to +0.043 ns on ``sw_in_data[9]``, which the round's route moved from
+the repair's +0.104 ns.

@@ -612,3 +612,21 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0 (both)
      - 0
      - 542,290 (top)
+   * - the link inputs' arrival: flat paths within 0.4 ns and the partition's worst slack by input group, by hand on release 1.5's sign-off netlists and extraction; flat timing again with the partition of the run below and release 1.5's top (``link_input_budget.rst``)
+     - f7164ce; 5119906 (branch)
+     - flat timing (by hand)
+     - +0.002 (release 1.5, ``rx2_valid``); +0.094 with the new partition (``rx*_valid`` +0.274 or more)
+     - 0.00
+     - 
+     - 
+     - 
+     - 
+   * - release 1.6: ``make signoff`` on a clean clone, 8 threads, build seeded from release 1.5's, the partition's last eco round timing the link inputs at 3.4 ns (``signoff_release_1_6.rst``)
+     - 5119906
+     - partition SIGNOFF PASS; top SIGNOFF OPEN on the aspect goal alone; every project check passes
+     - +0.043 (partition), +0.080 (top), +0.080 (flat)
+     - 0.00
+     - +0.076 (partition), +0.076 (top), +0.043 (flat)
+     - 0 (both)
+     - 0
+     - 542,273 (top)

@@ -628,6 +628,31 @@ it on VSS, within the 15 mV limit.
 
    ``rtr_top``, release 1.5, 1.25 times the virus (497.0 mW).
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 (``make signoff`` at 5119906) was solved the same way in its
+build folder after the release run, with ``make ir-virus
+IR_VIRUS_LABEL=" (release 1.6, 1.25 x power virus)"`` from the Makefile of
+5119906:
+
+::
+
+   rtr_port 1.6:  105.9 mW (1.25 x 84.7 mW), VDD 3.51 mV at FILLER_7_1860 (897.8, 30.2), VSS 3.52 mV at clkload32 (3115.0, 56.3)
+   rtr_top 1.6:   497.1 mW (1.25 x 397.7 mW), VDD 9.79 mV at place17998 (1941.2, 1569.0), VSS 10.33 mV at place17946 (1567.4, 1564.6)
+
+Placement and grid are those of release 1.4; only the repairs after
+routing changed. The worst points lie where release 1.5's did, within the
+15 mV limit.
+
+.. figure:: rtr_port_ir_1p25_virus_release_1_6.png
+
+   ``rtr_port``, release 1.6, 1.25 times the virus (105.9 mW).
+
+.. figure:: rtr_top_ir_1p25_virus_release_1_6.png
+
+   ``rtr_top``, release 1.6, 1.25 times the virus (497.1 mW).
+
 Runs
 ~~~~
 

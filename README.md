@@ -13,45 +13,46 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ![rtr_top after routing](runs/rtr_top_route.png)
 
-The top of release 1.5 (`make signoff` at f7164ce), drawn from its final
+The top of release 1.6 (`make signoff` at 5119906), drawn from its final
 DEF with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit f7164ce, built by `make signoff` on a clean clone
-beside the checkout. Its flow is release 1.4's with a new eco stage and an
-antenna stage after it: the trees' buffers renamed apart from their nets
-so that the rounds read every clock net's parasitics, the antenna diodes
-off their nets during the repairs, the partition's transitions held to
-1.0 ns and its last round repaired to the route stage's hold margin away
-from the nets at its pins, a repair that meets RSZ-0074 started again
-without that net, SRAM pin buffers started on the logic's side, and the
-top's last round repaired to a 0.3 ns setup margin. Its partition stages
-up to detailed routing and the top's up to detailed routing were taken by
-their content hashes from a build of the same inputs; the rest ran in the
-release run (records: [runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst),
-[runs/eco_repair.rst](runs/eco_repair.rst)). **The partition `rtr_port` is
-signed off (SIGNOFF PASS, 29 checks). The top `rtr_top` reads SIGNOFF OPEN
-with 29 checks passed: every check passes, timing included, and only the
-outline's aspect goal stays open, because the locked limit names figures
-that the sign-off does not measure. Every project check passes, flat
-timing of both levels included, and `make signoff` reported no failed
-step.**
+Release 1.6 is commit 5119906, built by `make signoff` on a clean clone
+beside the checkout. Its flow is release 1.5's with the partition's two
+eco rounds as stages of their own, and the last round timing the link
+inputs at 3.4 ns, the arrival that flat timing of release 1.5 measured
+(3.19 ns, against the plan's 3.1 ns) and 0.2 ns more; the sign-off and
+the views keep the plan's 3.1 ns (`constraints/rtr_port_eco.sdc`, records:
+[runs/link_input_budget.rst](runs/link_input_budget.rst),
+[runs/signoff_release_1_6.rst](runs/signoff_release_1_6.rst)). Its
+partition stages up to detailed routing and the top's up to placement were
+taken by their content hashes from release 1.5's build, and so was the
+partition's first eco round, which release 1.5 ran on the same inputs
+inside its one eco stage (the new stage's stamp was written from those
+inputs' hash); the rest ran in the release run. **The partition `rtr_port`
+is signed off (SIGNOFF PASS, 29 checks). The top `rtr_top` reads SIGNOFF
+OPEN with 29 checks passed: every check passes, timing included, and only
+the outline's aspect goal stays open, because the locked limit names
+figures that the sign-off does not measure. Every project check passes, flat timing of both levels
+included, and `make signoff` reported no failed step.**
 
-- `rtr_port`: SIGNOFF PASS. Setup +0.065 ns and hold +0.076 ns (release
-  1.4: +0.092 ns and +0.006 ns).
-- `rtr_top`: SIGNOFF OPEN on the aspect goal alone. Setup +0.071 ns and
-  hold +0.055 ns (release 1.4: +0.050 ns and +0.031 ns); port skew
-  0.359 ns against 0.5 ns.
-- Flat timing passes in every mode and corner: setup +0.002 ns on the link
-  input `rx2_valid` into `u_port2`, hold +0.038 ns (release 1.4:
-  +0.050 ns and +0.006 ns). Every hold margin is larger than release
-  1.4's; flat setup is smaller.
+- `rtr_port`: SIGNOFF PASS. Setup +0.043 ns and hold +0.076 ns (release
+  1.5: +0.065 ns and +0.076 ns).
+- `rtr_top`: SIGNOFF OPEN on the aspect goal alone. Setup +0.080 ns and
+  hold +0.076 ns (release 1.5: +0.071 ns and +0.055 ns); port skew
+  0.356 ns against 0.5 ns.
+- Flat timing passes in every mode and corner: setup +0.080 ns in the
+  top's allocator, hold +0.043 ns (release 1.5: +0.002 ns on the link
+  input `rx2_valid`, and +0.038 ns). The link inputs now have +0.245 ns
+  or more (by hand on the same netlists and extraction,
+  [runs/link_input_budget.rst](runs/link_input_budget.rst)).
 
-Releases 1.4 (5e030a2), 1.3 (fcecbfb), 1.2 (d957751), 1.1 (0a0b9bc) and
-1.0 (514a811) are recorded in
+Releases 1.5 (f7164ce), 1.4 (5e030a2), 1.3 (fcecbfb), 1.2 (d957751), 1.1
+(0a0b9bc) and 1.0 (514a811) are recorded in
+[runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst),
 [runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst),
 [runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst),
 [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst),
@@ -75,9 +76,10 @@ reference model (dc4014d).
 
 ## Targets and results
 
-Figures are from release 1.5 (`make signoff` at f7164ce on a clean clone,
-its stages up to detailed routing taken from a build with the same inputs;
-[runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst)) unless the
+Figures are from release 1.6 (`make signoff` at 5119906 on a clean clone,
+its partition stages up to the first eco round and the top's up to
+placement taken from release 1.5's build;
+[runs/signoff_release_1_6.rst](runs/signoff_release_1_6.rst)) unless the
 row names another run. Slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and 220 ps of setup uncertainty; hold is at the fast corner. Placement
 slack uses ideal clocks, the later stages propagated clocks, and the final
@@ -94,15 +96,15 @@ figures extracted parasitics.
 | partition outline | 1,774,600 um2 | 3,667.68 x 483.84 um, 1,774,570 um2 | partition sign-off |
 | top outline | 9,782,000 um2, aspect 1.35 to 1.45 | 3,708.00 x 2,638.02 um, 9,781,778 um2, aspect 1.406 (the aspect goal itself errors) | top sign-off |
 | placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top +0.342 ns, with the allocator's clock pins 1.0 ns late | flow |
-| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.839 ns at a register on the allocator's root, which is 1.0 ns late on purpose; the top's own registers 3.501 to 4.839 ns (over its share), partitions 2.467 to 2.504 ns of their own | `make clock-tree` |
+| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.836 ns at a register on the allocator's root, which is 1.0 ns late on purpose; the top's own registers 3.535 to 4.836 ns (over its share), partitions 2.468 to 2.506 ns of their own | `make clock-tree` |
 | global route | no overflow | partition 0, top 0 | flow |
 | detailed route | 0 DRC, 0 antenna, no Metal4 in the corridor | 0, 0 and 0 at both levels; sign-off drc, lvs, routing and antenna pass at both | flow, both sign-off runs |
-| routed slack, partition | 0 | setup +0.065 ns, hold +0.076 ns (flow +0.032 ns, +0.092 ns) | partition sign-off |
-| routed slack, top | 0 | setup +0.071 ns, hold +0.055 ns (flow +0.094 ns, +0.055 ns) | top sign-off |
-| port skew, top | 0.5 ns from the mean arrival | 0.359 ns at the slow corner (`timeout[11]`) | top sign-off |
-| flat timing, both levels | 0 | setup +0.002 ns at slow in func and mbist (`rx2_valid` into `u_port2`), shift +6.069 ns; hold +0.038 ns at fast in every mode | `make flat-timing` |
-| power | 505.9 mW budget (1.25 times the power virus) | 405.98 mW (partitions 86.31 mW each, alone); power virus 397.60 mW | top sign-off; `make virus-report` |
-| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.92 mV (VDD), 2.91 mV (VSS); top 7.73 mV (VDD), 8.43 mV (VSS); at 1.25 times the power virus: partition 3.51 / 3.52 mV, top 9.57 / 10.37 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
+| routed slack, partition | 0 | setup +0.043 ns, hold +0.076 ns (flow +0.010 ns, +0.091 ns) | partition sign-off |
+| routed slack, top | 0 | setup +0.080 ns, hold +0.076 ns (flow +0.080 ns, +0.062 ns) | top sign-off |
+| port skew, top | 0.5 ns from the mean arrival | 0.356 ns at the slow corner (`timeout[11]`) | top sign-off |
+| flat timing, both levels | 0 | setup +0.080 ns at slow in func and mbist (the top's allocator), shift +6.046 ns; hold +0.043 ns at fast in every mode | `make flat-timing` |
+| power | 505.9 mW budget (1.25 times the power virus) | 406.04 mW (partitions 86.30 mW each, alone); power virus 397.70 mW | top sign-off; `make virus-report` |
+| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.92 mV (VDD), 2.91 mV (VSS); top 7.92 mV (VDD), 8.32 mV (VSS); at 1.25 times the power virus: partition 3.51 / 3.52 mV, top 9.79 / 10.33 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
 | partition sign-off | SIGNOFF PASS | **PASS** (29 pass) | partition sign-off |
 | top sign-off | SIGNOFF PASS | OPEN (29 pass; only the aspect goal open, whose limit names figures that the sign-off does not measure) | top sign-off |
 
@@ -111,18 +113,18 @@ The project's own checks on the final databases and netlists
 
 | check | result |
 |---|---|
-| `make flat-timing` | PASS: setup +0.002 ns at slow in func and mbist (shift +6.069 ns); hold +0.038 ns at fast, +0.115 ns at typ, +0.210 ns at slow |
-| `make clock-tree` | PASS: 4.839 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.501 to 4.839 ns, over their planned 2.0 ns share |
+| `make flat-timing` | PASS: setup +0.080 ns at slow in func and mbist (shift +6.046 ns); hold +0.043 ns at fast, +0.097 ns at typ, +0.202 ns at slow |
+| `make clock-tree` | PASS: 4.836 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.535 to 4.836 ns, over their planned 2.0 ns share |
 | `make clock-slew` | PASS in every mode and corner |
 | `make scan-sim` | PASS: 4 chains of the partition, 21 chains of the top, 0 failing |
 | `make reset-sim` | PASS at both levels |
 | `make mbist-sim` | PASS: `BIST_STATUS` 0x0000000f about 1,587 cycles after the start; `u_port0` busy for 1,555 cycles; refused starts on an enabled and a busy port. With one SRAM data bit tied to 0 (`MBIST_ARGS="--break-sram 5"`, run after release 1.4's `make signoff` on its build) it read 0x000000ff and failed, as it must |
-| `make ir` | partition 2.53 / 2.45 mV (VDD / VSS) at 80.1 mW; top 7.14 / 7.72 mV at 355.2 mW |
+| `make ir` | partition 2.53 / 2.45 mV (VDD / VSS) at 80.1 mW; top 7.35 / 7.60 mV at 355.3 mW |
 | `make check-grid` | PASS at both levels |
 | `make check` | PASS |
 | `make views` | PASS: both levels' views in `build/views`, each GDS read with 0 errors |
-| `make virus-report` | PASS: 397.60 mW on the final netlists (partitions 84.3 to 84.7 mW, the top's own cells 59.5 mW), 331.3 mA a rail |
-| `make ir-virus` | run after `make signoff` on the same build: release 1.5 at 1.25 times the power virus (497.0 mW): partition 3.51 / 3.52 mV, top 9.57 / 10.37 mV (VDD / VSS), limit 15 mV; release 1.4 9.85 / 9.97 mV; release 1.3 10.50 / 10.10 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
+| `make virus-report` | PASS: 397.70 mW on the final netlists (partitions 84.3 to 84.7 mW, the top's own cells 59.6 mW), 331.4 mA a rail |
+| `make ir-virus` | run after `make signoff` on the same build: release 1.6 at 1.25 times the power virus (497.1 mW): partition 3.51 / 3.52 mV, top 9.79 / 10.33 mV (VDD / VSS), limit 15 mV; release 1.5 9.57 / 10.37 mV; release 1.4 9.85 / 9.97 mV; release 1.3 10.50 / 10.10 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
 
@@ -137,8 +139,9 @@ allocator's registers on another, 1.0 ns late, which the top's placement
 already sees, global routes without overflow, rounds of repair on
 extracted parasitics after detailed routing (two in the partition, three
 in the top, every clock net with its parasitics and the antenna diodes
-kept out of the repairs' fanout), with buffers beside SRAM inputs near
-their slew limit, an antenna stage that puts a diode beside each gate
+kept out of the repairs' fanout; the partition's last round times the
+link inputs at their measured arrival through the top), with buffers
+beside SRAM inputs near their slew limit, an antenna stage that puts a diode beside each gate
 whose net still fails, fill,
 GDS with the partitions merged, hand-off views of both levels (`make
 views`), the power virus's activity and power on the final netlists, the
@@ -163,14 +166,18 @@ Open:
   own that define those names from the measured figures do not help,
   since a formula reads only measured figures
   ([runs/outline_aspect.rst](runs/outline_aspect.rst)).
-- The margins are small: flat setup +0.002 ns on the link input
-  `rx2_valid` into `u_port2` (the top's sign-off reads that path at
-  +0.071 ns through the partition's view), the partition's setup
-  +0.065 ns, the top's setup +0.071 ns (the same link input; the
-  allocator's one-cycle decision +0.094 ns in the flow's figures), and
-  flat hold +0.038 ns. The insertion
-  through the hierarchy is 4.839 ns against 5.1 ns, since the allocator's
-  root is 1.0 ns after the partitions' registers.
+- The margins are small: the partition's setup +0.043 ns (`sw_in_data[9]`
+  into the transmitter's output register, which the last round's repair
+  met at +0.104 ns and its route moved down), the top's and flat setup
+  +0.080 ns (the allocator's one-cycle decision), the top's hold
+  +0.076 ns and flat hold +0.043 ns (`inj_data` into the local port).
+  The insertion through the hierarchy is 4.836 ns against 5.1 ns, since
+  the allocator's root is 1.0 ns after the partitions' registers.
+- The partition's last repair round times the link inputs at 3.4 ns, but
+  its sign-off and views keep the plan's 3.1 ns, so only flat timing
+  checks the link inputs against their real arrival through the top
+  (3.19 ns in release 1.5, [runs/link_input_budget.rst](runs/link_input_budget.rst)).
+  The rounds before it, the tree and the placement still see 3.1 ns.
 - Each partition view is written for one clock-pin transition (0.16 ns at
   the slow corner), while the inner partitions' pins see about 0.09 ns, so
   the top's sign-off reads their boundary paths apart from flat timing,
@@ -182,10 +189,12 @@ Open:
   guides, and moved the top's allocator paths by 0.035 to 0.128 ns below
   the repair's figure in four runs of the same round; the top's last
   round therefore repairs to 0.3 ns, where its repair met RSZ-0074 on
-  eight nets and went on without them. The stage stops at more than ten
-  such nets (`FLW-0104`), so another build whose repair meets more of them
-  stops there ([runs/eco_repair.rst](runs/eco_repair.rst), The top's last
-  round: setup margin).
+  three nets in release 1.6 (eight in release 1.5) and went on without
+  them. The stage stops at more than ten such nets (`FLW-0104`), so
+  another build whose repair meets more of them stops there
+  ([runs/eco_repair.rst](runs/eco_repair.rst), The top's last round:
+  setup margin).
+
 ## Building
 
 The flow is the project's own Yosys and OpenROAD Tcl, one script a stage with
@@ -196,7 +205,7 @@ inputs changes. `build/` holds every output and is never committed.
 |---|---|
 | `make place-port` | synthesis, floorplan, grid and placement of `rtr_port` |
 | `make abstract-port` | the partition's LEF (Metal4 corridor open, and a copy without Metal5 for the top's flow) and Liberty at each corner |
-| `make gds-port views-port` | clock tree, global and detailed routing, the repair on extracted parasitics with its new route (`eco`), a diode beside each gate whose net still fails (`antenna`), finishing, GDS and hand-off views of `rtr_port` |
+| `make gds-port views-port` | clock tree, global and detailed routing, two rounds of repair on extracted parasitics, each with its new route (`eco-1-port`, `eco-port`; the second also reads `constraints/rtr_port_eco.sdc`), a diode beside each gate whose net still fails (`antenna`), finishing, GDS and hand-off views of `rtr_port` |
 | `make place-top` | synthesis, floorplan, grid and placement of `rtr_top` on the partition's abstract |
 | `make gds-top views-top` | the top's clock tree, routing, repair after routing, finishing, GDS with the partitions merged, and its hand-off views |
 | `make views` | both levels' hand-off views, checked, in `build/views` |
@@ -206,7 +215,7 @@ inputs changes. `build/` holds every output and is never committed.
 | `make check-grid` | every supply net in one piece from its taps to every cell, SRAM and partition |
 | `make scan-sim reset-sim mbist-sim` | scan shift, four-state reset and memory BIST simulations of the final netlists |
 | `make flat-timing clock-tree clock-slew` | both levels together in OpenSTA, every mode and corner |
-| `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; takes about four hours |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; about six hours from an empty build on 8 threads, by the stage times of releases 1.5 and 1.6 |
 | `make check` | holds the placed partition to the floorplan and scan targets |
 | `make pictures` | PNG pictures of both placed levels |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
