@@ -944,3 +944,27 @@ that round met the ``rx_valid`` paths with one more resize, flat timing
 read the link inputs by hand at +0.245 ns or more, and the partition's own setup
 fell to +0.043 ns on ``sw_in_data[9]``, which the round's route moved from
 the repair's +0.104 ns.
+
+The partition's last round: setup margin
+----------------------------------------
+
+In release 1.6 the partition's last round repaired setup to the stage's
+0.1 ns and reached +0.104 ns before its route; after the route the flow's
+final read +0.010 ns on the same path, ``sw_in_data[9]`` to
+``u_tx.out_data[9]`` (sign-off +0.043 ns). By hand, the same round ran
+again on release 1.6's first round (``7_eco_1.odb``) with
+``RTR_ECO_SETUP_MARGIN=0.2``, the same constraints and 7 threads (61
+minutes), followed by the antenna stage and finishing::
+
+   eco extracted: WNS -0.180 ns, TNS -0.67 ns, hold WNS 0.034 ns at fast, 0.140 ns at slow, 0 slew or capacitance violators
+   eco: setup repair with the moves sizeup,swap,buffer to a margin of 0.2 ns in at most 4 passes
+   eco: 185 cells added, 38 resized
+   eco route: 0 violations, 0 antenna nets after 3 repair rounds
+   antenna: 0 antenna nets after the eco route, 0 diodes beside their gates in 0 rounds, 0 antenna nets and 0 violations left
+   final: WNS 0.058 ns, TNS 0.00 ns, hold WNS 0.094 ns at fast, 0.256 ns at slow, insertion 2.626 ns, skew 0.544 ns (extracted), 0 antenna nets
+
+The repair met 32 endpoints to 0.200 ns with 14 resizes and 4 pin swaps
+(at 0.1 ns: 15 endpoints, 7 resizes, 1 swap). The final worst is
+``sw_gnt_vc[0]`` to ``u_ibuf.g_vc[1].second_valid`` at +0.058 ns; the
+``sw_in_data`` paths come after +0.186 ns. These are flow figures on one
+sample; the partition was not signed off, and no top was built on it.

@@ -630,3 +630,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0 (both)
      - 0
      - 542,273 (top)
+   * - the partition's last eco round at a 0.2 ns setup margin, the antenna stage and finishing, by hand on release 1.6's first round, 7 threads (``eco_repair.rst``)
+     - b7a911d
+     - finishing (flow figures only)
+     - +0.058 (release 1.6's round: +0.010)
+     - 0.00
+     - +0.094
+     - 
+     - 0
+     - 

@@ -172,7 +172,12 @@ Open:
   +0.080 ns (the allocator's one-cycle decision), the top's hold
   +0.076 ns and flat hold +0.043 ns (`inj_data` into the local port).
   The insertion through the hierarchy is 4.836 ns against 5.1 ns, since
-  the allocator's root is 1.0 ns after the partitions' registers.
+  the allocator's root is 1.0 ns after the partitions' registers. By hand,
+  the partition's last round at a 0.2 ns setup margin on release 1.6's
+  first round finished at +0.058 ns in the flow's figures, against
+  +0.010 ns at the stage's 0.1 ns; the flow on this commit keeps 0.1 ns
+  ([runs/eco_repair.rst](runs/eco_repair.rst), The partition's last round:
+  setup margin).
 - The partition's last repair round times the link inputs at 3.4 ns, but
   its sign-off and views keep the plan's 3.1 ns, so only flat timing
   checks the link inputs against their real arrival through the top
