@@ -968,3 +968,10 @@ The repair met 32 endpoints to 0.200 ns with 14 resizes and 4 pin swaps
 ``sw_gnt_vc[0]`` to ``u_ibuf.g_vc[1].second_valid`` at +0.058 ns; the
 ``sw_in_data`` paths come after +0.186 ns. These are flow figures on one
 sample; the partition was not signed off, and no top was built on it.
+
+The same round from the Makefile, with the last round's margin set to
+0.2 ns (branch commit a18177b, ``make signoff`` on a clean clone seeded
+from release 1.6's build, 8 threads, 59 minutes), printed the same lines,
+and its ``7_eco.odb``, ``final.odb`` and ``final.v`` are identical byte for
+byte (``cmp``) to the run by hand on 7 threads. That run's top and
+sign-off had not ended when this was written.
