@@ -100,6 +100,8 @@ route-port: grt-port
 # its own, so that a change to the last round's inputs starts from the first round's database; the last
 # round also reads the repair-only constraints of PORT_ECO_SDC (the link inputs at their measured arrival)
 PORT_ECO_SDC ?= constraints/rtr_port_eco.sdc
+# the last round repairs setup to a wider margin than the stage's 0.1 ns, since its route moves paths
+PORT_ECO_LAST_MARGIN := 0.2
 PORT_ECO_ENV = RTR_LEVEL=rtr_port RTR_ROUNDS=2 RTR_OUT=$(PORT) RTR_ECO_SEQUENCE= RTR_ECO_SETUP_MARGIN= RTR_ECO_PASSES=
 
 .PHONY: eco-1-port
@@ -110,8 +112,8 @@ eco-1-port: route-port
 	@grep -h "^eco" $(PORT)/logs/eco_1.log
 
 eco-port: eco-1-port
-	$(call stage,$(PORT)/eco.stamp,$(PORT)/7_eco_1.odb flow/eco.tcl $(CONFIG) $(PORT_SDC) $(PORT_ECO_SDC),round=2 rounds=2,\
-	  $(PORT_ECO_ENV) RTR_ROUND=2 RTR_SDC="$(PORT_SDC) $(PORT_ECO_SDC)" $(TIME) -o $(PORT)/logs/eco_2.time \
+	$(call stage,$(PORT)/eco.stamp,$(PORT)/7_eco_1.odb flow/eco.tcl $(CONFIG) $(PORT_SDC) $(PORT_ECO_SDC),round=2 rounds=2 margin=$(PORT_ECO_LAST_MARGIN),\
+	  $(PORT_ECO_ENV) RTR_ECO_SETUP_MARGIN=$(PORT_ECO_LAST_MARGIN) RTR_ROUND=2 RTR_SDC="$(PORT_SDC) $(PORT_ECO_SDC)" $(TIME) -o $(PORT)/logs/eco_2.time \
 	  $(OPENROAD) flow/eco.tcl > $(PORT)/logs/eco_2.log 2>&1)
 	@grep -h "^eco" $(PORT)/logs/eco_2.log
 
