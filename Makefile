@@ -487,8 +487,9 @@ check-grid: place-port place-top
 
 # checks
 .PHONY: check ci-flow model
-check: place-port
+check: place-port floorplan-top
 	RTR_OUT=$(PORT) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PORT)/logs/check.log
+	RTR_LEVEL=rtr_top RTR_OUT=$(TOP) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check.log
 
 ci-flow: place-port check
 

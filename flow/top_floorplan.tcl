@@ -48,15 +48,20 @@ set band_height [expr {max($band_height, $band_needed)}]
 proc on_grid {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
+
+# the channels round down to the row grid, since they must stay within port_channel
+proc below_on_grid {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
 set port_x [on_grid $die_margin_x $track_pitch_x]
 set die_width [expr {2 * $port_x + $port_width}]
 set row_height 3.78
 set port3_y [on_grid $die_margin_y $row_height]
-set port2_y [on_grid [expr {$port3_y + $port_height + $port_channel}] $row_height]
+set port2_y [below_on_grid [expr {$port3_y + $port_height + $port_channel}] $row_height]
 set band_y0 [expr {$port2_y + $port_height}]
 set port1_y [on_grid [expr {$band_y0 + $band_height}] $row_height]
 set band_y1 $port1_y
-set port0_y [on_grid [expr {$port1_y + $port_height + $port_channel}] $row_height]
+set port0_y [below_on_grid [expr {$port1_y + $port_height + $port_channel}] $row_height]
 set die_height [on_grid [expr {$port0_y + $port_height + $die_margin_y}] $track_pitch_y]
 puts [format "floorplan: cells %.0f um2, partitions %.3f x %.3f um, die %.3f x %.3f um, band %.3f to %.3f um" \
   $cell_area $port_width $port_height $die_width $die_height $band_y0 $band_y1]

@@ -22,6 +22,37 @@ proc verdict {ok item detail} {
   }
 }
 
+# the top: plain channels between the partitions of each half, at most 30 um wide
+if {[info exists ::env(RTR_LEVEL)] && $::env(RTR_LEVEL) eq "rtr_top"} {
+  set channel_limit 30.0
+  read_db $::env(RTR_OUT)/2_floorplan.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach {lower upper} {u_port3 u_port2 u_port1 u_port0} {
+    set lower_box [[$block findInst $lower] getBBox]
+    set upper_box [[$block findInst $upper] getBBox]
+    set bottom [$lower_box yMax]
+    set top [$upper_box yMin]
+    set width [expr {($top - $bottom) / double($dbu)}]
+    verdict [expr {$width > 0 && $width <= $channel_limit}] floorplan/channel/$lower-$upper \
+      [format "%.2f um against at most %.1f um" $width $channel_limit]
+    set rows 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < $top && [$box yMax] > $bottom} {
+        incr rows
+      }
+    }
+    verdict [expr {$rows == 0}] floorplan/plain/$lower-$upper "$rows rows inside"
+  }
+  if {$failures > 0} {
+    puts "floorplan check: $failures failed"
+    exit 1
+  }
+  puts "floorplan check: all passed"
+  exit 0
+}
+
 # settings of the flow
 verdict [expr {$target_utilization == $utilization_target && $utilization_tolerance <= $utilization_window}] \
   settings/utilization "target $target_utilization, tolerance $utilization_tolerance"
