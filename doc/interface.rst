@@ -165,7 +165,9 @@ Local port
    * - ``ej_ready``
      - in
      - 1
-     - the flit is taken in this cycle when ``ej_valid`` is also high
+     - the flit is taken in this cycle when ``ej_valid`` is also high. While
+       ``ej_ready`` is low, ``ej_valid`` and the flit hold until taken,
+       except that a local disable lowers ``ej_valid``
    * - ``ej_data``
      - out
      - 64
@@ -186,9 +188,12 @@ Local port
 APB port
 --------
 
-The APB port is an APB3 slave on ``pclk`` with 12 address bits. Every
-transfer takes at least two wait states, because it is carried into the core
-domain and back.
+The APB port is an APB3 slave on ``pclk`` with 12 address bits. A transfer
+that reaches the core takes at least two wait states, because it is carried
+into the core domain and back. One refused during or just after a core reset
+takes one. A write takes effect in the core in a cycle between the
+transfer's setup phase and its completion. ``pclk`` may stop between
+transfers.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +386,9 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit words. Bits not listed read 0 and
-ignore writes. An access to an address not listed completes with
-``apb_pslverr`` and has no effect. The core reset sets every register to the
+ignore writes. An access to an address not listed, and a write to an RO
+register, completes with ``apb_pslverr`` and has no effect. ``BIST_START``
+reads 0. The core reset sets every register to the
 value in the reset column. Port P is link P for P = 0 to 3 and the local port for P = 4.
 
 .. list-table::
@@ -404,24 +410,28 @@ value in the reset column. Port P is link P for P = 0 to 3 and the local port fo
      - 0
      - 4:0 port enables. A link whose bit is 0 holds ``init`` on its
        transmit pins, stores nothing that arrives and returns no credits.
-       Packets already stored keep draining. A 0 in bit 4 holds
-       ``inj_ready`` and ``ej_valid`` low
+       Credits and acknowledgements already decided can still leave in the
+       first cycle of ``init``. Packets already stored keep draining. A 0 in
+       bit 4 holds ``inj_ready`` and ``ej_valid`` low
    * - 0x008
      - ``NODE``
      - RW
      - 0
-     - 3:0 node x, 7:4 node y
+     - 3:0 node x, 7:4 node y. Must lie inside ``RING``, so when both
+       change, write them in an order that keeps it inside
    * - 0x00C
      - ``RING``
      - RW
      - 0
-     - 3:0 ring size in x minus one, 7:4 ring size in y minus one
+     - 3:0 ring size in x minus one, 7:4 ring size in y minus one. Must
+       hold ``NODE``, as in the ``NODE`` row
    * - 0x010
      - ``TIMEOUT``
      - RW
      - 1024
      - 11:0 replay timeout in core cycles, legal from 128 to 4095. A write
-       outside that range completes with ``apb_pslverr`` and has no effect
+       whose bits 11:0 lie outside that range completes with
+       ``apb_pslverr`` and has no effect. Only bits 11:0 are checked
    * - 0x014
      - ``BIST_START``
      - WO
@@ -450,7 +460,11 @@ value in the reset column. Port P is link P for P = 0 to 3 and the local port fo
        to the written value
 
 Counters i = 0 to 5 of a link count accepted packets, CRC and header-check
-failures, naks sent, replays started, timeouts and routing errors. Those of
+failures, naks sent, replays started, timeouts and routing errors. Counter 1
+counts failures only of packets that carry the expected sequence number.
+Counter 3 counts every replay start, by ``nak`` or by timeout, and each
+restart by a ``nak`` during a replay. Counter 5 counts accepted packets with
+a routing error. Those of
 the local port count injected packets, ejected packets, framing errors of
 injected packets, killed packets ejected, unused (reads 0) and routing errors.
 
@@ -485,8 +499,8 @@ Where requests meet
    * - ``nak`` or ``ack`` for a sequence number that is not outstanding
      - ignored
    * - two inputs requesting one output in one cycle
-     - round-robin among the requesting inputs, starting after the last
-       input granted
+     - round-robin among the requesting inputs in port order (links 0 to 3,
+       then the local port), starting after the last input granted
    * - a credit returned and charged in one cycle
      - both take effect; the counter moves by the difference
    * - ``init`` raised by the neighbor in any cycle of a packet

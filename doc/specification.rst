@@ -105,6 +105,11 @@ packets stay contiguous on the link.
 
 A replay sends the packets as they were first sent, with their sequence
 numbers and VCs, and reads the retry buffer only up to its write pointer.
+It runs in order to the write pointer, also through packets acknowledged
+while it runs, whose slots are freed as it passes them. The transmitter
+frees acknowledged entries one a cycle, and a replay starts once they are
+freed up to ``ack_seq``, so after an acknowledgement that covers many
+packets it can start up to 128 cycles late.
 New packets that arrive from the switch during a replay are queued in the
 retry buffer behind it. A packet that is being sent keeps its retry slots
 and its table entry until its tail has been sent, even when an
@@ -190,7 +195,9 @@ Port enable
 ~~~~~~~~~~~
 
 A disabled link holds ``init`` high, stores nothing that arrives and returns
-no credits. Packets already stored keep draining to their outputs. The
+no credits. It also holds its link state clear, so packets that it has not
+had acknowledged are not replayed, as at a link reset. Packets already
+stored keep draining to their outputs. The
 ``STATUS`` idle bit of a port is 1 when its input buffer and retry buffer
 are empty and no packet is being received, read or sent.
 
@@ -201,8 +208,12 @@ The injection port takes flits while it has room and the local port is
 enabled. Its framing check compares each packet with its length field. A
 packet whose tail comes early is filled to its stated length, and one whose
 tail comes late is cut at its stated length, in both cases with a killed
-tail; flits after the cut are dropped up to ``inj_tail``. A flit without
-``inj_head`` where a head is due is dropped. Each framing fault counts once.
+tail; flits after the cut are dropped up to ``inj_tail``. Flits without
+``inj_head`` where a head is due are dropped up to ``inj_tail`` and count as
+one framing fault. A head where a body flit is due ends the open packet as
+an early tail does, and then starts its own packet. Each framing fault
+counts once. A local head is routed by the configuration in force as it
+enters the injection queue, and is counted there in local counters 0 and 5.
 A packet that leaves through ``ej_*`` keeps its ``kill``.
 
 Pipeline
@@ -313,8 +324,9 @@ previous edge, so it is always safe and leaves the decision path short. At
 A head that needs many credits must not starve behind short packets. When
 a waiting head is passed over at an output because its class has too little
 room, that output reserves the class for it: no other head is granted on
-that output and class until a head of that class is granted there. The
-ejection output has one such reservation.
+that output and class until a head of that class is granted there. After
+a reserved head is granted, the output's round-robin goes on after that
+input. The ejection output has one such reservation.
 
 A head from the local port reaches the crossbar two cycles sooner than a
 head from a link. So on an output that a link packet has just released, a
@@ -650,7 +662,7 @@ The die holds the four partitions and the top's band, from north to south:
      - 483.84
    * - channel
      -
-     - 30.24
+     - 26.46
    * - ``u_port1``
      - R0
      - 483.84
@@ -662,7 +674,7 @@ The die holds the four partitions and the top's band, from north to south:
      - 483.84
    * - channel
      -
-     - 30.24
+     - 26.46
    * - ``u_port3``
      - MX
      - 483.84
@@ -671,17 +683,18 @@ The die holds the four partitions and the top's band, from north to south:
      - 60.48
    * - die
      -
-     - 2,638.02
+     - 2,630.46
 
-The east and west margins are 20.16 um, so the die is 3,708.00 x 2,638.02
-um (9.782 mm2), 1.41 times as wide as it is tall. The top's core reaches
+The east and west margins are 20.16 um, so the die is 3,708.00 x 2,630.46
+um (9.754 mm2), 1.41 times as wide as it is tall. The top's core reaches
 into them to 0.96 um from the die edge, so they hold rows beside the
 partitions (14.40 um of row, 4.80 um clear of the partition's edge) for
 the link ports' buffers, supplied by a TopMetal1 pair in each margin
 that reaches the north and south buses under a TopMetal2 strap. The partition's
 proportions are chosen to keep that ratio at 53% utilization, with the
-band's height given. Heights are on the 3.78 um row grid. Channels hold no
-cells. ``u_port2`` and ``u_port3`` are mirrored (MX), so that every
+band's height given. Heights are on the 3.78 um row grid. Each channel is
+the widest on that grid within the 30 um limit for plain channels, and
+holds no cells. ``u_port2`` and ``u_port3`` are mirrored (MX), so that every
 partition's inner edge faces the band, and the partition's abstract allows
 mirroring in X.
 
@@ -822,7 +835,7 @@ measured size and the outline that it gives are these:
      - 431,609 um2
    * - outline
      - 3,667.68 x 483.84 um
-     - 3,708.00 x 2,638.02 um (9.782 mm2)
+     - 3,708.00 x 2,630.46 um (9.754 mm2)
 
 Any later change to the RTL needs a reason from a report, a review or a
 failing test. One followed: the route unit's class rule for a packet that
@@ -855,8 +868,10 @@ carried into ``pclk``, each through ``rtr_sync``.
      - APB slave
 
 Setup is met at the slow corner (1.08 V, 125 C) with 220 ps of uncertainty,
-and hold at every corner with 50 ps, both with 5% OCV. The modes differ in
-what case analysis holds.
+and hold at every corner with 50 ps, both with 5% OCV. ``func`` and
+``mbist`` hold the same case analysis and time both ports of every SRAM,
+since the SRAM's timing arcs do not depend on ``A_BIST_EN`` and
+``B_BIST_EN``.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -866,13 +881,12 @@ what case analysis holds.
      - held by case analysis
      - timed
    * - ``func``
-     - ``scan_en`` = 0, ``test_mode`` = 0, ``A_BIST_EN`` and ``B_BIST_EN``
-       of every SRAM = 0
-     - functional paths, with the SRAMs on their functional ports
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - functional paths and the March test, through both ports of every
+       SRAM at the core period
    * - ``mbist``
-     - ``scan_en`` = 0, ``test_mode`` = 0, ``A_BIST_EN`` and ``B_BIST_EN``
-       of every SRAM = 1
-     - the March test through the SRAMs' BIST ports at the core period
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - the same paths as ``func``
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1, ``presetn`` = 1
      - scan shift, each clock domain on its own chains, with the clock
@@ -1350,8 +1364,10 @@ and handshake that it resets. Applied together, each keeps its own minimum.
        until then.
      - one ``pclk`` period (20 ns)
 
-After a core reset, APB transfers complete with ``apb_pslverr`` for about
-five ``pclk`` cycles. A write that the APB reset cuts short may or may not
+After a core reset, APB transfers complete with ``apb_pslverr`` until at
+most six ``pclk`` cycles after ``rst_n`` rises (two synchronizers of two
+stages on ``pclk``, one cycle to answer, and one for a metastable first
+stage). A write that the APB reset cuts short may or may not
 take effect; the outcome is free.
 
 Test

@@ -144,7 +144,7 @@ reason = "the writable registers hold 16 bits, and bits 31:16 of a write are ign
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the slave starts each transfer in the setup phase and holds apb_pready low for at least three pclk cycles, so the access phase always begins before the response, and the enable adds nothing"
+reason = "the slave starts each transfer in the setup phase and never raises apb_pready before the access phase, so the enable adds nothing"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -159,6 +159,6 @@ reason = "scan flip-flops are swapped in and stitched into chains by the physica
 from_ns = 10066.485
 to_ns = 30814.485
 sources.VDD = [["TopMetal2", 618.0, 41.0], ["TopMetal2", 1854.0, 41.0], ["TopMetal2", 3090.0, 41.0],
-               ["TopMetal2", 618.0, 2597.02], ["TopMetal2", 1854.0, 2597.02], ["TopMetal2", 3090.0, 2597.02]]
+               ["TopMetal2", 618.0, 2589.46], ["TopMetal2", 1854.0, 2589.46], ["TopMetal2", 3090.0, 2589.46]]
 sources.VSS = [["TopMetal2", 618.0, 13.5], ["TopMetal2", 1854.0, 13.5], ["TopMetal2", 3090.0, 13.5],
-               ["TopMetal2", 618.0, 2624.52], ["TopMetal2", 1854.0, 2624.52], ["TopMetal2", 3090.0, 2624.52]]
+               ["TopMetal2", 618.0, 2616.96], ["TopMetal2", 1854.0, 2616.96], ["TopMetal2", 3090.0, 2616.96]]
