@@ -30,6 +30,12 @@ that breaks the floorplan. Each was run once on a bad input made for it in
        Metal4 strap in the corridor and ``rx_valid`` moved to the inner edge
      - four ``FAIL`` lines (orientation, keep-out, corridor Metal4, pin sides),
        exit status 1
+   * - the top's channels
+     - the top's floorplan as it was up to 563ede8, whose channels rounded
+       to the nearest row and came to 30.24 um
+     - two ``FAIL`` lines (``floorplan/channel/u_port3-u_port2: 30.24 um
+       against at most 30.0 um`` and the same for ``u_port1-u_port0``), exit
+       status 1
 
 The unconstrained endpoint was first missed. OpenSTA's
 ``check_setup -unconstrained_endpoints`` does not count an output port that has
@@ -41,3 +47,15 @@ drives the port.
 On the good inputs all five pass: the functional SDC, the floorplan as
 written, the full grid script, and the placed partition of
 ``runs/rtr_port_first_placement.rst``.
+
+The top's part of ``make check`` reads the top's floorplan
+(``2_floorplan.odb``) and measures the two channels between the partitions
+of each half against the requirement's 30 um, and counts rows inside them.
+With the channels rounded down to the row grid (e3d32dc) both read 26.46 um
+with no rows, and the die is 3,708.00 x 2,630.46 um (``make check`` on that
+floorplan, with the partition's placed abstract of the same commit)::
+
+   PASS floorplan/channel/u_port3-u_port2: 26.46 um against at most 30.0 um
+   PASS floorplan/plain/u_port3-u_port2: 0 rows inside
+   PASS floorplan/channel/u_port1-u_port0: 26.46 um against at most 30.0 um
+   PASS floorplan/plain/u_port1-u_port0: 0 rows inside
