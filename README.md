@@ -18,6 +18,18 @@ DEF with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
+## Since release 1.6
+
+Main has changed since release 1.6 in the top's floorplan and limits, and
+the figures below are still release 1.6's. The channels between the
+partitions of each half now round down to the row grid, 26.46 um instead of
+30.24 um, within the requirement's 30 um for plain channels, and the die is
+3,708.00 x 2,630.46 um (9,754,046 um2, aspect 1.410). `make check` measures
+both channels on the top's floorplan and fails above 30 um
+([runs/flow_checks.rst](runs/flow_checks.rst)). The top's limits now define
+the outline's aspect from the measured die width and height. A new layout of
+both levels from this floorplan has not yet been signed off.
+
 ## Release 1.6
 
 Release 1.6 is commit 5119906, built by `make signoff` on a clean clone
@@ -159,6 +171,14 @@ the flow and the sign-off agree, and `make ir-virus` draws both levels at
 
 Open:
 
+- Two faults of the allocator in release 1.6: where the output's room is
+  short, the local port's round-robin turn and hold were judged from one
+  cycle's room, so the local port (or, at `NUM_VC` = 4, three links)
+  waited through many grants to others; and a class reservation chose the
+  VC of its input by a pointer that turned every cycle, so one VC could be
+  served several times running while the input's other VC waited.
+- A local-port disable in mid-packet closed the open packet with a killed
+  tail, and the rest of the packet then counted as a framing fault.
 - The outline's aspect goal names figures (`width_um`, `height_um`) that
   the sign-off does not measure, so the top's sign-off reads SIGNOFF OPEN
   on that one item (pending row `rtr_top:goals:outline_aspect`). The
@@ -221,7 +241,7 @@ inputs changes. `build/` holds every output and is never committed.
 | `make scan-sim reset-sim mbist-sim` | scan shift, four-state reset and memory BIST simulations of the final netlists |
 | `make flat-timing clock-tree clock-slew` | both levels together in OpenSTA, every mode and corner |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; about six hours from an empty build on 8 threads, by the stage times of releases 1.5 and 1.6 |
-| `make check` | holds the placed partition to the floorplan and scan targets |
+| `make check` | holds the placed partition to the floorplan and scan targets, and the top's channels to 30 um |
 | `make pictures` | PNG pictures of both placed levels |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 | `make ci` | the checks of every landing (below) |
