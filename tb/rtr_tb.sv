@@ -2633,6 +2633,62 @@ module rtr_tb;
     return id;
   endfunction
 
+  // the local port disabled in mid-packet, with a link packet waiting for the same output
+  task automatic disable_mid_packet();
+    int id;
+    int other;
+    int taken;
+    int waited;
+    int pct;
+    longint enabled;
+    logic [31:0] status;
+    pct = lc.inj_pct;
+    lc.inj_pct = 30;
+    taken = lst.inj_flits;
+    id = send(LOCAL, 16, 3);
+
+    // the source goes quiet while its third flit is offered, so that exactly three are taken
+    waited = 0;
+    while (!(lst.inj_flits == taken + 2 && u_local.offering) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    lc.inj_pct = 0;
+    while (lst.inj_flits < taken + 3 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    tick(2);
+    if (lst.inj_flits != taken + 3)
+      fail($sformatf("local disable: %0d flits of packet %0d taken before the disable, expected 3", lst.inj_flits - taken, id));
+
+    // disabled with the packet open
+    reg_write(A_ENABLE, 32'h0F);
+    other = send(0, 4, 3);
+    tick(100);
+    reg_read(A_STATUS, status);
+    if (status[8])
+      fail("local disable: the local port reads idle with a packet open");
+    if (pkts[id].delivered || pkts[other].delivered)
+      fail($sformatf("local disable: link 3 delivered packet %0d while the local packet was held open", pkts[id].delivered ? id : other));
+
+    // enabled again, the rest of the packet follows and the link packet only after its tail
+    reg_write(A_ENABLE, 32'h1F);
+    enabled = cycle;
+    lc.inj_pct = 30;
+    wait_delivered(id, 600, "local disable");
+    wait_delivered(other, 600, "local disable, link packet behind it");
+    if (pkts[id].delivered && pkts[other].delivered && pkts[other].t_deliver < pkts[id].t_deliver)
+      fail($sformatf("local disable: packet %0d from link 0 left link 3 at cycle %0d, inside the local packet %0d (tail at cycle %0d)",
+                     other, pkts[other].t_deliver, id, pkts[id].t_deliver));
+    if (pkts[id].delivered && pkts[id].t_deliver < enabled)
+      fail($sformatf("local disable: packet %0d left link 3 at cycle %0d, before the enable at cycle %0d", id, pkts[id].t_deliver, enabled));
+    lc.inj_pct = pct;
+    wait_quiet("local disable");
+    check_counters("local disable", 0, 0, 0, 0);
+    reg_expect(A_STATUS, 32'h100, 32'h100);
+  endtask
+
   task automatic run_inject();
     int id;
     int dx;
@@ -2702,6 +2758,7 @@ module rtr_tb;
     lk[3].send_pct = 100;
     wait_quiet("head flips");
     check_counters("head flips", 0, 0, 0, 0);
+    disable_mid_packet();
     check_idle_credits("inject");
   endtask
 
