@@ -194,9 +194,6 @@ module rtr_inject (
       consume = 1'b1;
       next_drop = !in_tail_q;
       count_framing = !drop_q;
-    end else if (open_q && !enable_q) begin
-      // local port disabled in mid-packet
-      next_fill = 1'b1;
     end
   end
 
