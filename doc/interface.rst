@@ -412,7 +412,8 @@ value in the reset column. Port P is link P for P = 0 to 3 and the local port fo
        transmit pins, stores nothing that arrives and returns no credits.
        Credits and acknowledgements already decided can still leave in the
        first cycle of ``init``. Packets already stored keep draining. A 0 in
-       bit 4 holds ``inj_ready`` and ``ej_valid`` low
+       bit 4 holds ``inj_ready`` and ``ej_valid`` low, and a packet open at
+       the local port continues when the bit returns to 1
    * - 0x008
      - ``NODE``
      - RW

@@ -205,16 +205,19 @@ Local port
 ~~~~~~~~~~
 
 The injection port takes flits while it has room and the local port is
-enabled. Its framing check compares each packet with its length field. A
-packet whose tail comes early is filled to its stated length, and one whose
-tail comes late is cut at its stated length, in both cases with a killed
-tail; flits after the cut are dropped up to ``inj_tail``. Flits without
-``inj_head`` where a head is due are dropped up to ``inj_tail`` and count as
-one framing fault. A head where a body flit is due ends the open packet as
-an early tail does, and then starts its own packet. Each framing fault
-counts once. A local head is routed by the configuration in force as it
-enters the injection queue, and is counted there in local counters 0 and 5.
-A packet that leaves through ``ej_*`` keeps its ``kill``.
+enabled. A packet that is open when the local port is disabled stays open,
+so the port is not idle and the packet keeps its output until the rest
+arrives after the enable, as when the source pauses. Its framing check
+compares each packet with its length field. A packet whose tail comes early
+is filled to its stated length, and one whose tail comes late is cut at its
+stated length, in both cases with a killed tail; flits after the cut are
+dropped up to ``inj_tail``. Flits without ``inj_head`` where a head is due
+are dropped up to ``inj_tail`` and count as one framing fault. A head where
+a body flit is due ends the open packet as an early tail does, and then
+starts its own packet. Each framing fault counts once. A local head is
+routed by the configuration in force as it enters the injection queue, and
+is counted there in local counters 0 and 5. A packet that leaves through
+``ej_*`` keeps its ``kill``.
 
 Pipeline
 --------
@@ -1459,8 +1462,9 @@ netlist.
        output and class, and a one-flit stream on each input lane alone
        against a 16-flit packet from another link.
    * - ``+test=inject``
-     - Injection framing faults (early and late tails, a missing head) and
-       head-field flips on injection.
+     - Injection framing faults (early and late tails, a missing head),
+       head-field flips on injection, and a disable of the local port in
+       mid-packet.
 
 Protocol models
 ~~~~~~~~~~~~~~~

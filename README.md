@@ -27,7 +27,10 @@ partitions of each half now round down to the row grid, 26.46 um instead of
 3,708.00 x 2,630.46 um (9,754,046 um2, aspect 1.410). `make check` measures
 both channels on the top's floorplan and fails above 30 um
 ([runs/flow_checks.rst](runs/flow_checks.rst)). The top's limits now define
-the outline's aspect from the measured die width and height. A new layout of
+the outline's aspect from the measured die width and height. A local port
+disabled in mid-packet now keeps its packet open until the rest arrives
+after the enable, where release 1.6 closed it with a killed tail and
+counted the rest as a framing fault (bench `inject`). A new layout of
 both levels from this floorplan has not yet been signed off.
 
 ## Release 1.6
@@ -177,8 +180,6 @@ Open:
   waited through many grants to others; and a class reservation chose the
   VC of its input by a pointer that turned every cycle, so one VC could be
   served several times running while the input's other VC waited.
-- A local-port disable in mid-packet closed the open packet with a killed
-  tail, and the rest of the packet then counted as a framing fault.
 - The outline's aspect goal names figures (`width_um`, `height_um`) that
   the sign-off does not measure, so the top's sign-off reads SIGNOFF OPEN
   on that one item (pending row `rtr_top:goals:outline_aspect`). The
