@@ -313,13 +313,27 @@ previous edge, so it is always safe and leaves the decision path short. At
 A head that needs many credits must not starve behind short packets. When
 a waiting head is passed over at an output because its class has too little
 room, that output reserves the class for it: no other head is granted on
-that output and class until a head of that class is granted there. The
-ejection output has one such reservation.
+that output and class until a head of that class is granted there. A head
+passed over because the class is reserved for another head counts as
+starved too, so the next reservation goes round-robin among all the heads
+that waited behind the last one. The ejection output has one such
+reservation.
 
 A head from the local port reaches the crossbar two cycles sooner than a
 head from a link. So on an output that a link packet has just released, a
 local head waits two cycles, and when its round-robin turn comes it holds
-new link heads off that output until it is granted.
+new link heads off that output until it is granted. Its turn comes when no
+link input between the last input granted there and the local port, in
+round-robin order, has a head waiting for that output, whatever its room.
+The hold keeps off link heads of the local head's class even while that
+class has too little room for it, but link heads of the other class only
+while the local head has room for its whole packet. A class-1 head held for
+class-0 room could otherwise close the class-1 cycle of its ring.
+
+Within one class these rules give every input its turn: while a head waits
+for an output, the other inputs are granted there at most four times before
+it. Within an input, while two VCs wait for one output, neither is granted
+there twice before the other.
 
 Loops and table sizes
 ---------------------

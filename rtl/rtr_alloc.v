@@ -86,7 +86,7 @@ module rtr_alloc #(
   reg  [4:0]          recent_q;
   reg  [4:0]          older_q;
   reg  [4:0]          inject_granted_q;
-  reg  [4:0]          inject_hold_q;
+  reg  [CLAIMS-1:0]   inject_hold_q;
 
   // state after the last grant
   reg  [4:0]          held_q;
@@ -97,13 +97,14 @@ module rtr_alloc #(
   reg  [5*5-1:0]      last_input_q;
   reg  [4*NUM_VC-1:0] last_out_vc_q;
   reg  [CLAIMS-1:0]   claim_valid_q;
+  reg  [CLAIMS-1:0]   claim_fresh_q;
   reg  [CLAIMS*3-1:0] claim_input_q;
   reg  [CLAIMS*3-1:0] claim_vc_q;
   reg  [LANES-1:0]    hungry_q;
+  reg  [LANES-1:0]    hungry_blocked_q;
   reg  [LANES*4-1:0]  hungry_slot_q;
   reg  [LANES*4-1:0]  hungry_len_q;
   reg  [CLAIMS*5-1:0] slot_room_q;
-  reg  [NUM_VC-1:0]   starve_turn_q;
 
   // charge of the grant register, kept apart from the partitions' copy: length (zero for none), VC
   // and whether it was a one-flit packet
@@ -129,7 +130,8 @@ module rtr_alloc #(
 
   assign charged[4] = |charge_amount_q[4*5 +: 5];
 
-  // VC choice and claims, updated with the charge of the grant register
+  // VC choice and claims, updated with the charge of the grant register; a claim made at the last edge
+  // outlives the charge made there, because that grant was decided before the claim took effect
   reg  [4*NUM_VC-1:0] last_out_vc_now;
   reg  [CLAIMS-1:0]   claim_valid_now;
   reg                 class_charged;
@@ -140,9 +142,9 @@ module rtr_alloc #(
       class_charged = |charge_vc_q[view_index*HALF +: HALF];
       last_out_vc_now[view_index*HALF +: HALF] = class_charged ? charge_vc_q[view_index*HALF +: HALF] :
                                                                  last_out_vc_q[view_index*HALF +: HALF];
-      claim_valid_now[view_index] = claim_valid_q[view_index] && !class_charged;
+      claim_valid_now[view_index] = claim_valid_q[view_index] && !(class_charged && !claim_fresh_q[view_index]);
     end
-    claim_valid_now[8] = claim_valid_q[8] && !charged[4];
+    claim_valid_now[8] = claim_valid_q[8] && !(charged[4] && !claim_fresh_q[8]);
   end
 
   // Room of each output and class (slot 8 is the ejection queue), ahead of the requests. A head may
@@ -192,12 +194,12 @@ module rtr_alloc #(
   // holds new link heads off once its round-robin turn comes, until it is granted
   wire [4:0] out_free = ~held_q & out_enable;
   wire [4:0] inject_free = out_free & ~recent_q & ~older_q;
-  wire [4:0] link_free = out_free & ~(inject_hold_q & ~inject_granted_q);
   wire [4:0] inject_wants;
+  wire [3:0] inject_slot;
+  wire       inject_fits;
 
   // lane requests; both presented descriptors are judged, and the grant register picks one late
   wire [LANES-1:0]   lane_request;
-  wire [LANES-1:0]   lane_eager;
   wire [LANES*5-1:0] lane_target;
   wire [LANES-1:0]   lane_class;
   wire [LANES*4-1:0] lane_len;
@@ -205,6 +207,7 @@ module rtr_alloc #(
   wire [LANES*4-1:0] lane_next_left;
   wire [LANES-1:0]   lane_tail;
   wire [LANES-1:0]   lane_hungry;
+  wire [LANES-1:0]   lane_blocked;
   wire [LANES*4-1:0] lane_slot;
 
   generate
@@ -218,21 +221,24 @@ module rtr_alloc #(
           assign blocking[c] = claim_valid_now[c] && !(claim_input_q[c*3 +: 3] == i && claim_vc_q[c*3 +: 3] == v);
         end
 
-        // per slot: the output takes a head from this lane now, or would if the local port held none off
+        // per slot: the output takes a head from this lane now
         wire [CLAIMS-1:0] open_slot;
-        wire [CLAIMS-1:0] ready_slot;
         wire [CLAIMS-1:0] enabled_slot;
 
         for (c = 0; c < CLAIMS; c = c + 1) begin : g_slot
-          assign open_slot[c] = ((i == 4) ? inject_free[c/2] : link_free[c/2]) && !blocking[c];
-          assign ready_slot[c] = out_free[c/2] && !blocking[c];
+          if (i == 4) begin : g_inject_open
+            assign open_slot[c] = inject_free[c/2] && !blocking[c];
+          end else begin : g_link_open
+            assign open_slot[c] = out_free[c/2] && !(inject_hold_q[c] && !inject_granted_q[c/2]) && !blocking[c];
+          end
           assign enabled_slot[c] = out_enable[c/2];
         end
 
         wire [1:0] head_ok;
-        wire [1:0] eager_ok;
         wire [1:0] hungry;
+        wire [1:0] reserved;
         wire [1:0] wanted;
+        wire [1:0] whole;
         wire [9:0] onehot;
         wire [7:0] slot;
 
@@ -255,17 +261,19 @@ module rtr_alloc #(
           wire       enabled = |(slot_onehot & enabled_slot);
 
           assign head_ok[d] = |(slot_onehot & open_slot & fits);
-          assign eager_ok[d] = |(slot_onehot & ready_slot & fits);
           assign hungry[d] = enabled;
+          assign reserved[d] = |(slot_onehot & blocking);
           assign onehot[d*5 +: 5] = port_onehot;
           assign slot[d*4 +: 4] = desc_slot;
 
-          if (LANE == 4*NUM_VC) begin : g_whole
+          if (LANE == 4*NUM_VC) begin : g_local
             wire [4:0] whole_room = (port == 3'd4) ? slot_room[8*5 +: 5] : slot_room[{port[1:0], class_bit}*5 +: 5];
 
-            assign wanted[d] = enabled && whole_room > {1'b0, len} && !(|(slot_onehot & blocking));
+            assign wanted[d] = enabled && !(|(slot_onehot & blocking));
+            assign whole[d] = whole_room > {1'b0, len};
           end else begin : g_link
             assign wanted[d] = 1'b0;
+            assign whole[d] = 1'b0;
           end
         end
 
@@ -277,8 +285,8 @@ module rtr_alloc #(
         wire [3:0] left = lane_left_q[LANE*4 +: 4];
 
         assign lane_request[LANE] = active_q[LANE] ? flit_ok : (waiting && head_ok[second]);
-        assign lane_eager[LANE] = waiting && eager_ok[second];
         assign lane_hungry[LANE] = waiting && hungry[second];
+        assign lane_blocked[LANE] = reserved[second];
         assign lane_target[LANE*5 +: 5] = active_q[LANE] ? lane_target_q[LANE*5 +: 5] : onehot[second*5 +: 5];
         assign lane_class[LANE] = second ? req_class[LANE*2+1] : req_class[LANE*2];
         assign lane_len[LANE*4 +: 4] = desc_len;
@@ -289,34 +297,12 @@ module rtr_alloc #(
 
         if (LANE == 4*NUM_VC) begin : g_inject
           assign inject_wants = (waiting && wanted[second]) ? onehot[second*5 +: 5] : 5'd0;
+          assign inject_slot = slot[second*4 +: 4];
+          assign inject_fits = whole[second];
         end
       end
     end
   endgenerate
-
-  // at most one link input between the last grant and the local port in round-robin order wants the
-  // output, held off or not, so the local port's turn comes after the grant now being made
-  reg [4:0] inject_turn;
-  reg [3:0] link_ahead;
-  reg       ahead;
-  integer   turn_output;
-  integer   turn_lane;
-
-  always @* begin
-    for (turn_output = 0; turn_output < 5; turn_output = turn_output + 1) begin
-      link_ahead = 4'd0;
-      ahead = last_input_q[turn_output*5 + 4];
-      for (turn_lane = 0; turn_lane < 4*NUM_VC; turn_lane = turn_lane + 1) begin
-        if (turn_lane % NUM_VC == 0 && turn_lane > 0)
-          ahead = ahead | last_input_q[turn_output*5 + turn_lane/NUM_VC - 1];
-        if (ahead && lane_eager[turn_lane] && lane_target[turn_lane*5 + turn_output])
-          link_ahead[turn_lane/NUM_VC] = 1'b1;
-      end
-      inject_turn[turn_output] = !(link_ahead[0] && link_ahead[1]) && !(link_ahead[0] && link_ahead[2]) &&
-                                 !(link_ahead[0] && link_ahead[3]) && !(link_ahead[1] && link_ahead[2]) &&
-                                 !(link_ahead[1] && link_ahead[3]) && !(link_ahead[2] && link_ahead[3]);
-    end
-  end
 
   // input stage: one lane per input
   wire [LANES-1:0] lane_pick;
@@ -366,6 +352,59 @@ module rtr_alloc #(
         end
     end
   end
+
+  // The local port's turn comes when no link input between the last grant and the local port in
+  // round-robin order has a head waiting for the output, whatever its room, or only one does and its
+  // input stage asks for the free output now. That one is then the first requester in this order, so
+  // the turn needs no result of the output arbiter.
+  reg [4:0] inject_turn;
+  reg [3:0] link_ahead;
+  reg [3:0] link_granted;
+  reg       ahead;
+  integer   turn_output;
+  integer   turn_lane;
+
+  always @* begin
+    for (turn_output = 0; turn_output < 5; turn_output = turn_output + 1) begin
+      link_ahead = 4'd0;
+      ahead = last_input_q[turn_output*5 + 4];
+      for (turn_lane = 0; turn_lane < 4*NUM_VC; turn_lane = turn_lane + 1) begin
+        if (turn_lane % NUM_VC == 0 && turn_lane > 0)
+          ahead = ahead | last_input_q[turn_output*5 + turn_lane/NUM_VC - 1];
+        if (ahead && lane_hungry[turn_lane] && lane_target[turn_lane*5 + turn_output])
+          link_ahead[turn_lane/NUM_VC] = 1'b1;
+      end
+      link_granted = {in_target[3*5 + turn_output], in_target[2*5 + turn_output], in_target[1*5 + turn_output],
+                      in_target[turn_output]} & {4{out_free[turn_output]}};
+      inject_turn[turn_output] = !(link_ahead[0] && link_ahead[1]) && !(link_ahead[0] && link_ahead[2]) &&
+                                 !(link_ahead[0] && link_ahead[3]) && !(link_ahead[1] && link_ahead[2]) &&
+                                 !(link_ahead[1] && link_ahead[3]) && !(link_ahead[2] && link_ahead[3]) &&
+                                 !(|(link_ahead & ~link_granted));
+    end
+  end
+
+  // The hold keeps the local head's own slot whatever its room. The output's other class is held
+  // only while the local head has room for the whole packet, because a class-1 head held for a
+  // class-0 head that waits for room could close the class-1 cycle of its ring.
+  wire [4:0]        inject_holding;
+  wire [4:0]        inject_keep;
+  wire [CLAIMS-1:0] inject_hold_next;
+
+  generate
+    for (o = 0; o < 5; o = o + 1) begin : g_inject_hold
+      if (o < 4) begin : g_link_output
+        assign inject_holding[o] = inject_hold_q[o*2] | inject_hold_q[o*2+1];
+      end else begin : g_eject_output
+        assign inject_holding[o] = inject_hold_q[8];
+      end
+    end
+
+    for (c = 0; c < CLAIMS; c = c + 1) begin : g_inject_slot
+      assign inject_hold_next[c] = inject_keep[c/2] && (inject_slot == c || inject_fits);
+    end
+  endgenerate
+
+  assign inject_keep = inject_wants & ~inject_granted_q & (inject_turn | inject_holding);
 
   // output stage: one input per output
   wire [5*5-1:0] out_pick;
@@ -440,7 +479,9 @@ module rtr_alloc #(
 
   // Starvation of the decision at the last edge, judged now from registered copies of its heads and
   // of the room it saw with the whole charge, so that the slow room check stays off the requests.
-  // The reservations come out of the same cycle as if starvation had been registered.
+  // The reservations come out of the same cycle as if starvation had been registered. A head starves
+  // when its class had too little room or was reserved for another head, so that every head waiting
+  // behind a reservation takes its turn at the next one.
   wire [LANES-1:0] lane_starving;
   wire [LANES-1:0] starve_pick;
   wire [5*3-1:0]   starve_pick_vc;
@@ -454,13 +495,13 @@ module rtr_alloc #(
       wire [3:0] hungry_slot = hungry_slot_q[i*4 +: 4];
       wire [4:0] hungry_room = (hungry_slot < 4'd9) ? slot_room_q[hungry_slot*5 +: 5] : 5'd0;
 
-      assign lane_starving[i] = hungry_q[i] && !(hungry_room > {1'b0, hungry_len_q[i*4 +: 4]});
+      assign lane_starving[i] = hungry_q[i] && (hungry_blocked_q[i] || !(hungry_room > {1'b0, hungry_len_q[i*4 +: 4]}));
     end
 
     for (i = 0; i < INPUTS; i = i + 1) begin : g_starve_arb
       rtr_alloc_arb #(.WIDTH(NUM_VC)) u_arb (
         .request (lane_starving[i*NUM_VC +: NUM_VC]),
-        .last    (starve_turn_q),
+        .last    (last_vc_q[i*NUM_VC +: NUM_VC]),
         .grant   (starve_pick[i*NUM_VC +: NUM_VC])
       );
 
@@ -594,17 +635,24 @@ module rtr_alloc #(
     end
   endgenerate
 
-  // claims keep their holder while valid
+  // claims keep their holder while valid and until its head is granted
+  reg     [CLAIMS-1:0]   claim_kept;
   reg     [CLAIMS*3-1:0] claim_next_input;
   reg     [CLAIMS*3-1:0] claim_next_vc;
   integer                next_index;
+  integer                holder_lane;
 
   always @* begin
     for (next_index = 0; next_index < CLAIMS; next_index = next_index + 1) begin
-      claim_next_input[next_index*3 +: 3] = claim_valid_now[next_index] ? claim_input_q[next_index*3 +: 3] :
-                                                                          claim_new_input[next_index*3 +: 3];
-      claim_next_vc[next_index*3 +: 3] = claim_valid_now[next_index] ? claim_vc_q[next_index*3 +: 3] :
-                                                                       claim_new_vc[next_index*3 +: 3];
+      claim_kept[next_index] = claim_valid_now[next_index];
+      for (holder_lane = 0; holder_lane < LANES; holder_lane = holder_lane + 1)
+        if ({29'd0, claim_input_q[next_index*3 +: 3]} == holder_lane / NUM_VC &&
+            {29'd0, claim_vc_q[next_index*3 +: 3]} == holder_lane % NUM_VC && seen_q[holder_lane])
+          claim_kept[next_index] = 1'b0;
+      claim_next_input[next_index*3 +: 3] = claim_kept[next_index] ? claim_input_q[next_index*3 +: 3] :
+                                                                     claim_new_input[next_index*3 +: 3];
+      claim_next_vc[next_index*3 +: 3] = claim_kept[next_index] ? claim_vc_q[next_index*3 +: 3] :
+                                                                  claim_new_vc[next_index*3 +: 3];
     end
   end
 
@@ -647,7 +695,7 @@ module rtr_alloc #(
       recent_q <= 5'd0;
       older_q <= 5'd0;
       inject_granted_q <= 5'd0;
-      inject_hold_q <= 5'd0;
+      inject_hold_q <= {CLAIMS{1'b0}};
       held_q <= 5'd0;
       active_q <= {LANES{1'b0}};
       lane_target_q <= {(LANES*5){1'b0}};
@@ -656,14 +704,14 @@ module rtr_alloc #(
       last_input_q <= 25'd0;
       last_out_vc_q <= {(4*NUM_VC){1'b0}};
       claim_valid_q <= {CLAIMS{1'b0}};
+      claim_fresh_q <= {CLAIMS{1'b0}};
       claim_input_q <= {(CLAIMS*3){1'b0}};
       claim_vc_q <= {(CLAIMS*3){1'b0}};
       hungry_q <= {LANES{1'b0}};
+      hungry_blocked_q <= {LANES{1'b0}};
       hungry_slot_q <= {(LANES*4){1'b0}};
       hungry_len_q <= {(LANES*4){1'b0}};
       slot_room_q <= {(CLAIMS*5){1'b0}};
-      // one step behind, because starvation is judged a cycle after its decision
-      starve_turn_q <= {1'b1, {(NUM_VC-1){1'b0}}};
     end else begin
       gnt_valid <= input_won;
       gnt_vc <= lane_pick_index;
@@ -681,7 +729,7 @@ module rtr_alloc #(
       older_q <= recent_q;
       recent_q <= out_won & ~{out_pick[24], out_pick[19], out_pick[14], out_pick[9], out_pick[4]};
       inject_granted_q <= {out_pick[24], out_pick[19], out_pick[14], out_pick[9], out_pick[4]};
-      inject_hold_q <= inject_wants & ~inject_granted_q & (inject_turn | inject_hold_q);
+      inject_hold_q <= inject_hold_next;
 
       held_q <= (out_won & ~out_tail) | (~out_won & held_q);
       active_q <= (lane_won & ~lane_tail) | (~lane_won & active_q);
@@ -692,12 +740,13 @@ module rtr_alloc #(
       last_out_vc_q <= last_out_vc_now;
 
       hungry_q <= lane_hungry;
+      hungry_blocked_q <= lane_blocked;
       hungry_slot_q <= lane_slot;
       hungry_len_q <= lane_len;
       slot_room_q <= slot_room;
-      starve_turn_q <= {starve_turn_q[NUM_VC-2:0], starve_turn_q[NUM_VC-1]};
 
-      claim_valid_q <= claim_valid_now | claim_candidate;
+      claim_valid_q <= claim_kept | claim_candidate;
+      claim_fresh_q <= claim_candidate & ~claim_kept;
       claim_input_q <= claim_next_input;
       claim_vc_q <= claim_next_vc;
     end
