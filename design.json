@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=regs",
       "+test=starve",
-      "+test=inject"
+      "+test=inject",
+      "+test=fairness"
     ],
     "data": [
       "tests/cases/route_cases.hex"

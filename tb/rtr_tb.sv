@@ -2705,6 +2705,181 @@ module rtr_tb;
     check_idle_credits("inject");
   endtask
 
+  // Fairness is judged from the ports alone. A head counts as waiting from 12 cycles after it entered, the
+  // transit limit, and from the cycle after the tail of the packet ahead of it on its lane left.
+  function automatic bit head_waiting(int ids [$], int src, longint at);
+    foreach (ids[i]) begin
+      int id;
+      longint since;
+      id = ids[i];
+      if (pkts[id].src != src || t_pin_in[id] + 12 > at || t_pin_out[id] <= at)
+        continue;
+      since = 0;
+      foreach (ids[j])
+        if (pkts[ids[j]].src == src && pkts[ids[j]].src_vc == pkts[id].src_vc && t_pin_out[ids[j]] < t_pin_out[id]
+            && t_pin_out[ids[j]] + pkts[ids[j]].len - 1 > since)
+          since = t_pin_out[ids[j]] + pkts[ids[j]].len - 1;
+      if (since < at)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void departure_order(ref int ids [$]);
+    for (int i = 1; i < ids.size(); i++)
+      for (int j = i; j > 0 && t_pin_out[ids[j]] < t_pin_out[ids[j - 1]]; j--) begin
+        int id;
+        id = ids[j];
+        ids[j] = ids[j - 1];
+        ids[j - 1] = id;
+      end
+  endfunction
+
+  function automatic string order_text(int ids [$], bit with_vc, int count);
+    string text;
+    text = "";
+    for (int i = 0; i < ids.size() && i < count; i++)
+      text = {text, with_vc ? $sformatf(" %0d%0d", pkts[ids[i]].src, pkts[ids[i]].src_vc) : $sformatf("%0d", pkts[ids[i]].src)};
+    return text;
+  endfunction
+
+  // other inputs granted at most four times while an input has a head waiting
+  function automatic void check_input_turns(string what, int ids [$]);
+    int others [5];
+    int worst [5];
+    for (int s = 0; s <= 4; s++) begin
+      others[s] = 0;
+      worst[s] = 0;
+    end
+    foreach (ids[i])
+      for (int s = 0; s <= 4; s++)
+        if (pkts[ids[i]].src == s)
+          others[s] = 0;
+        else if (head_waiting(ids, s, t_pin_out[ids[i]])) begin
+          others[s]++;
+          if (others[s] > worst[s])
+            worst[s] = others[s];
+        end else
+          others[s] = 0;
+    $display("%s: most grants to others while a head waits, by input: %0d %0d %0d %0d %0d", what,
+             worst[0], worst[1], worst[2], worst[3], worst[4]);
+    for (int s = 0; s <= 4; s++)
+      if (worst[s] > 4)
+        fail($sformatf("%s: input %0d waited with a head through %0d grants to others", what, s, worst[s]));
+  endfunction
+
+  // between two grants of one vc of an input, its other waiting vcs are served
+  function automatic void check_vc_turns(string what, int ids [$]);
+    int passed;
+    passed = 0;
+    foreach (ids[i])
+      for (int j = i + 1; j < ids.size(); j++)
+        if (pkts[ids[j]].src == pkts[ids[i]].src && pkts[ids[j]].src_vc == pkts[ids[i]].src_vc) begin
+          bit served;
+          bit waited;
+          served = 0;
+          for (int m = i + 1; m < j; m++)
+            if (pkts[ids[m]].src == pkts[ids[i]].src)
+              served = 1;
+          waited = 0;
+          foreach (ids[q])
+            if (pkts[ids[q]].src == pkts[ids[i]].src && pkts[ids[q]].src_vc != pkts[ids[i]].src_vc
+                && t_pin_in[ids[q]] + 12 <= t_pin_out[ids[i]] && t_pin_out[ids[q]] > t_pin_out[ids[j]])
+              waited = 1;
+          if (!served && waited) begin
+            passed++;
+            if (passed <= 4)
+              fail($sformatf("%s: input %0d vc %0d granted twice running, at cycles %0d and %0d, while another vc waited",
+                             what, pkts[ids[i]].src, pkts[ids[i]].src_vc, t_pin_out[ids[i]], t_pin_out[ids[j]]));
+          end
+          break;
+        end
+    $display("%s: %0d grants of a vc running while another vc of its input waited", what, passed);
+  endfunction
+
+  task automatic run_fairness();
+    int ids [$];
+    configure(1, 1, 3, 3);
+    wait_up();
+    tick(50);
+
+    // two-flit packets from every input, all out of link 2 in class 0, with the local port injecting from
+    // the start and then from the cycle in which the first head from a link reaches the pins
+    for (int start = 0; start < 2; start++) begin
+      string what;
+      what = (start == 0) ? "fairness at link 2" : "fairness at link 2, local port later";
+      ids.delete();
+      for (int i = 0; i < 40; i++)
+        for (int k = 0; k < 4; k++)
+          ids.push_back(new_packet(k, 0, 1, 2, 2, 0));
+      foreach (ids[i])
+        queue(ids[i]);
+      while (start == 1 && t_pin_in[ids[0]] == 0)
+        tick();
+      for (int i = 0; i < 40; i++) begin
+        ids.push_back(new_packet(LOCAL, 0, 1, 2, 2, 0));
+        queue(ids[ids.size() - 1]);
+      end
+      wait_quiet(what);
+      departure_order(ids);
+      $display("%s: inputs in the order they left link 2:%s", what, order_text(ids, 0, 64));
+      check_input_turns(what, ids);
+    end
+
+    // 16-flit packets from links 0, 1 and 3 against one-flit packets from link 2 and the local port, out of
+    // link 2 in class 0 while its neighbor reads slowly
+    ids.delete();
+    lk[2].drain_pct = 30;
+    for (int i = 0; i < 12; i++)
+      for (int k = 0; k <= 4; k++)
+        ids.push_back(new_packet(k, 0, 1, 2, (k == 2 || k == LOCAL) ? 1 : 16, 0));
+    foreach (ids[i])
+      queue(ids[i]);
+    wait_quiet("fairness at link 2, mixed lengths");
+    lk[2].drain_pct = 100;
+    departure_order(ids);
+    $display("fairness: inputs in the order they left link 2, mixed lengths:%s", order_text(ids, 0, 60));
+    check_input_turns("fairness at link 2, mixed lengths", ids);
+
+    // 16-flit packets on vcs 0 and 1 in turn from every link, all to the ejection port
+    ids.delete();
+    for (int i = 0; i < 24; i++)
+      for (int k = 0; k < 4; k++)
+        ids.push_back(new_packet(k, i % 2, 1, 1, 16, vc_class(i % 2)));
+    foreach (ids[i])
+      queue(ids[i]);
+    wait_quiet("fairness at the ejection port");
+    departure_order(ids);
+    $display("fairness: inputs and vcs in the order they left the ejection port:%s", order_text(ids, 1, 24));
+    check_vc_turns("fairness at the ejection port", ids);
+    check_input_turns("fairness at the ejection port", ids);
+
+    // On a ring of 8, class 1 goes straight through from link 3 to link 2. Its heads must pass a local
+    // head that waits for class-0 room there, since holding them could close the class-1 cycle of the ring.
+    configure(1, 1, 7, 7);
+    lk[2].hold_drain = (1 << CLASS_VCS) - 1;
+    ids.delete();
+    for (int i = 0; i < 10; i++) begin
+      ids.push_back(new_packet(LOCAL, 0, 1, 2, 16, 0));
+      queue(ids[i]);
+    end
+    tick(300);
+    for (int i = 0; i < 6; i++) begin
+      ids.push_back(new_packet(3, CLASS_VCS, 1, 2, 2, 1));
+      queue(ids[10 + i]);
+    end
+    tick(200);
+    if (t_pin_out[ids[9]] != 0)
+      fail("fairness, class 1 past a local head: the last local packet left while class 0 had no room");
+    for (int i = 10; i < 16; i++)
+      if (t_pin_out[ids[i]] == 0)
+        fail($sformatf("fairness, class 1 past a local head: class-1 packet %0d held while a local head waited for class-0 room", ids[i]));
+    lk[2].hold_drain = 0;
+    wait_quiet("fairness, class 1 past a local head");
+    check_counters("fairness", 0, 0, 0, 0);
+    check_idle_credits("fairness");
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -2726,6 +2901,7 @@ module rtr_tb;
       "regs": watchdog = 40000;
       "starve": watchdog = 30000;
       "inject": watchdog = 16000;
+      "fairness": watchdog = 14000;
       default: watchdog = 1000;
     endcase
     if (test == "resets")
@@ -2743,6 +2919,7 @@ module rtr_tb;
       "regs": run_regs();
       "starve": run_starve();
       "inject": run_inject();
+      "fairness": run_fairness();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
