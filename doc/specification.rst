@@ -313,11 +313,11 @@ previous edge, so it is always safe and leaves the decision path short. At
 A head that needs many credits must not starve behind short packets. When
 a waiting head is passed over at an output because its class has too little
 room, that output reserves the class for it: no other head is granted on
-that output and class until a head of that class is granted there. A head
-passed over because the class is reserved for another head counts as
-starved too, so the next reservation goes round-robin among all the heads
-that waited behind the last one. The ejection output has one such
-reservation.
+that output and class until a head of that class is granted there. While
+an output and class have a head that lacked room or was held off by a
+reservation, the next reservation there goes round-robin among all the
+heads that wait for them, whatever their own room. The ejection output has
+one such reservation.
 
 A head from the local port reaches the crossbar two cycles sooner than a
 head from a link. So on an output that a link packet has just released, a

@@ -105,6 +105,7 @@ module rtr_alloc #(
   reg  [LANES*4-1:0]  hungry_slot_q;
   reg  [LANES*4-1:0]  hungry_len_q;
   reg  [CLAIMS*5-1:0] slot_room_q;
+  reg  [CLAIMS-1:0]   short_slot_q;
 
   // charge of the grant register, kept apart from the partitions' copy: length (zero for none), VC
   // and whether it was a one-flit packet
@@ -479,23 +480,28 @@ module rtr_alloc #(
 
   // Starvation of the decision at the last edge, judged now from registered copies of its heads and
   // of the room it saw with the whole charge, so that the slow room check stays off the requests.
-  // The reservations come out of the same cycle as if starvation had been registered. A head starves
-  // when its class had too little room or was reserved for another head, so that every head waiting
-  // behind a reservation takes its turn at the next one.
-  wire [LANES-1:0] lane_starving;
+  // The reservations come out of the same cycle as if starvation had been registered. A slot needs a
+  // reservation when a head there had too little room or was held off by another's reservation, and
+  // the reservation goes round-robin among every head that waits there, whatever its own room. That
+  // need is registered once more, which keeps the choice as short as the room check.
+  wire [LANES-1:0]  lane_short;
+  reg  [CLAIMS-1:0] slot_short;
+  wire [LANES-1:0]  lane_starving;
   wire [LANES-1:0] starve_pick;
   wire [5*3-1:0]   starve_pick_vc;
   reg  [5*4-1:0]   starve_pick_slot;
   reg  [4:0]       input_starving;
   integer          starve_index;
   integer          starve_lane;
+  integer          short_lane;
 
   generate
     for (i = 0; i < LANES; i = i + 1) begin : g_hungry
       wire [3:0] hungry_slot = hungry_slot_q[i*4 +: 4];
       wire [4:0] hungry_room = (hungry_slot < 4'd9) ? slot_room_q[hungry_slot*5 +: 5] : 5'd0;
 
-      assign lane_starving[i] = hungry_q[i] && (hungry_blocked_q[i] || !(hungry_room > {1'b0, hungry_len_q[i*4 +: 4]}));
+      assign lane_short[i] = hungry_q[i] && (hungry_blocked_q[i] || !(hungry_room > {1'b0, hungry_len_q[i*4 +: 4]}));
+      assign lane_starving[i] = hungry_q[i] && hungry_slot < 4'd9 && short_slot_q[hungry_slot];
     end
 
     for (i = 0; i < INPUTS; i = i + 1) begin : g_starve_arb
@@ -511,6 +517,13 @@ module rtr_alloc #(
       );
     end
   endgenerate
+
+  always @* begin
+    slot_short = {CLAIMS{1'b0}};
+    for (short_lane = 0; short_lane < LANES; short_lane = short_lane + 1)
+      if (lane_short[short_lane] && hungry_slot_q[short_lane*4 +: 4] < 4'd9)
+        slot_short[hungry_slot_q[short_lane*4 +: 4]] = 1'b1;
+  end
 
   always @* begin
     for (starve_index = 0; starve_index < INPUTS; starve_index = starve_index + 1) begin
@@ -712,6 +725,7 @@ module rtr_alloc #(
       hungry_slot_q <= {(LANES*4){1'b0}};
       hungry_len_q <= {(LANES*4){1'b0}};
       slot_room_q <= {(CLAIMS*5){1'b0}};
+      short_slot_q <= {CLAIMS{1'b0}};
     end else begin
       gnt_valid <= input_won;
       gnt_vc <= lane_pick_index;
@@ -744,6 +758,7 @@ module rtr_alloc #(
       hungry_slot_q <= lane_slot;
       hungry_len_q <= lane_len;
       slot_room_q <= slot_room;
+      short_slot_q <= slot_short;
 
       claim_valid_q <= claim_kept | claim_candidate;
       claim_fresh_q <= claim_candidate & ~claim_kept;
