@@ -1459,6 +1459,12 @@ netlist.
    * - ``+test=inject``
      - Injection framing faults (early and late tails, a missing head) and
        head-field flips on injection.
+   * - ``+test=fairness``
+     - The bounds of Allocation from the pin times: two-flit packets from
+       every input to one output at its credit limit, with the local port
+       starting first and later, 16-flit against one-flit packets, and two
+       VCs of every link to the ejection port. Then class-1 packets must go
+       straight through past a local head that waits for class-0 room.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -2826,20 +2826,20 @@ module rtr_tb;
       check_input_turns(what, ids);
     end
 
-    // 16-flit packets from links 0, 1 and 3 against one-flit packets from link 2 and the local port, out of
-    // link 2 in class 0 while its neighbor reads slowly
+    // 16-flit packets from links 0, 1 and 2 against one-flit packets from link 3 and the local port, out of
+    // link 3 in class 0 while its neighbor reads slowly
     ids.delete();
-    lk[2].drain_pct = 30;
+    lk[3].drain_pct = 30;
     for (int i = 0; i < 12; i++)
       for (int k = 0; k <= 4; k++)
-        ids.push_back(new_packet(k, 0, 1, 2, (k == 2 || k == LOCAL) ? 1 : 16, 0));
+        ids.push_back(new_packet(k, 0, 1, 0, (k == 3 || k == LOCAL) ? 1 : 16, 0));
     foreach (ids[i])
       queue(ids[i]);
-    wait_quiet("fairness at link 2, mixed lengths");
-    lk[2].drain_pct = 100;
+    wait_quiet("fairness at link 3, mixed lengths");
+    lk[3].drain_pct = 100;
     departure_order(ids);
-    $display("fairness: inputs in the order they left link 2, mixed lengths:%s", order_text(ids, 0, 60));
-    check_input_turns("fairness at link 2, mixed lengths", ids);
+    $display("fairness: inputs in the order they left link 3, mixed lengths:%s", order_text(ids, 0, 60));
+    check_input_turns("fairness at link 3, mixed lengths", ids);
 
     // 16-flit packets on vcs 0 and 1 in turn from every link, all to the ejection port
     ids.delete();
