@@ -639,3 +639,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
      - 0
      - 
+   * - allocator fairness: the ``fairness`` run on 803a5b4's RTL and on the mend at ``NUM_VC`` 2 and 4, and the top's function checks, 27 of 30 and 17 of 20 mutants (``allocator_fairness.rst``)
+     - 01fe0cc
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

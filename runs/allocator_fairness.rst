@@ -1,0 +1,119 @@
+Allocator fairness
+==================
+
+The ``fairness`` bench run was added to check the round-robin rules of the
+specification (Allocation) at the ports. It failed on the RTL of 803a5b4 at
+``NUM_VC`` = 2 and 4, and 39bdce3 and 01fe0cc mend the allocator.
+
+Cause
+-----
+
+The local port's hold was registered each cycle from its head's request with
+room for the whole packet in that cycle. The charge of a link grant made in
+the cycle of the turn left too little room, so the hold dropped. The turn
+also counted a link head as ahead of the local port only while it had room
+and a free output. At the credit limit of link 2 either the local port or
+links 1 to 3 were passed over for most of the run.
+
+A reservation was chosen among the heads that had too little room in one
+cycle. A one-flit head that waited behind another head's reservation, or
+behind a 16-flit packet that held the output, had room and was skipped.
+A new reservation was also dropped by the charge of a grant decided while it
+was being chosen.
+
+Within an input, the reservation took its VC from a pointer that turned
+every cycle, not from the input's last VC, so one VC of each link was served
+several times running at the ejection port.
+
+Fix
+---
+
+The turn now counts every link head that waits for the output between the
+last grant and the local port, whatever its room. The hold stays while the
+local head waits. It keeps off link heads of the local head's class whatever
+the room, and link heads of the other class only while the local head has
+room for its whole packet.
+
+A head short of room or held off by a reservation marks its output and
+class, and the next reservation there goes round-robin among every head that
+waits for them. The mark is registered once more to keep the choice short.
+A reservation lasts through the charge made at the edge that set it, until
+its holder is granted. The reservation's VC arbiter reads the input's last
+VC.
+
+Holding class-1 heads for a class-0 local head without room could deadlock.
+On a ring of 4 in +X, a local head at x = 0 waits for class-0 room on the
+link to x = 1. That room is held by packets at x = 1 bound for x = 2, behind
+them by packets at x = 2 for x = 3 and at x = 3 for x = 0, which take the
+wrap link in class 1, and the class-1 buffer at x = 0 holds packets from
+x = 3 bound for x = 1. Every route is minimal. Were the class-1 heads at
+x = 0 held for the local head, none of these buffers could drain. A head of
+the local head's own class needs the same room as the local head, so holding
+it adds no dependency, and neither does a reservation, which keeps off only
+heads that wait for the same room.
+
+Results
+-------
+
+Orders at the output, first 64 packets, with the most grants to other inputs
+while an input had a head waiting (the bench's limit is four).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``NUM_VC``
+     - 803a5b4
+     - 01fe0cc
+   * - two-flit packets, local port from the start
+     - 2 and 4
+     - ``4444444444444444 404040...``, links 1 to 3 passed over 46 to 48
+       times
+     - ``4444444444444444 401234 01234...``, 4
+   * - two-flit packets, local port from the first link head
+     - 2 and 4
+     - ``0404040404...``, 78 to 80
+     - ``01234 01234...``, 4
+   * - 16-flit packets from links 0 to 2, one-flit from link 3
+     - 2
+     - ``0123 012 01233333333333 012...``, links 0 to 2 passed over 13 times
+     - ``0123 0123 0123 3 0123 3...``, 4
+   * - same
+     - 4
+     - ``012 012 333333 0123 012 0123 33333...``, links 0 to 2 passed over 8 times
+     - ``0123 0123 3 0123 3...``, 4
+   * - 16-flit packets on VCs 0 and 1 to the ejection port
+     - 2 (4)
+     - ``00 10 21 31 01 11 21 31...``, a VC twice running 44 (40) times
+     - ``00 10 21 31 01 11 20 30 00 10...``, none
+
+On 39bdce3, which judged the reservation from one cycle's room, the mixed
+lengths left link 3 as ``0123 012 0123 3 0123 3...`` and input 3 waited
+through six grants to others. The last part of the run, class-1 packets
+passing a class-0 local head that waits for room, passed on every RTL, and
+failed with six errors on an allocator that holds both classes whatever the
+local head's room.
+
+Every bench run passed at ``NUM_VC`` = 2 on 01fe0cc, and the workload still
+moved 0.9997 flits a cycle on each link. At ``NUM_VC`` = 4 the ``fairness``,
+``inject``, ``workload`` and both ``random`` runs passed. The ``starve`` run
+failed at ``NUM_VC`` = 4 on 803a5b4 and 01fe0cc alike: it needs about
+32,500 cycles against its watchdog of 30,000. With the watchdog raised its
+last part failed for input 3 VC 2 and the local port on both, because that
+part fills a class with the packets of one VC, which holds only at
+``NUM_VC`` = 2.
+
+``signoff run signoff/rtr_top.toml -j 3 --only
+lock,design,bench,coverage,mutants`` on 01fe0cc with the bench of this run
+passed every group: bench 16 of 16 items, coverage 3 of 3, mutants 27 of 30
+over all modules and 17 of 20 in control logic, with all runs simulated in
+23.8 s (limit 40 s). The survivors are 2, 22 and 23, and 93, 95 and 103, as
+in ``mutants.rst``. Survivor 2, in the reservation arbiter of output 3 class
+0, also survives a pass of two-flit packets out of link 3 and the mixed
+lengths there.
+
+Yosys (``synth -flatten``, ABC to simple gates) finds the allocator's
+longest path at 30 gates against 32 at 803a5b4, from the class room
+registers through both arbiters into the charge. The hold's input leaves the
+input stage's picks and takes a few gates to its register. No layout or
+sign-off timing was run.
