@@ -327,14 +327,28 @@ previous edge, so it is always safe and leaves the decision path short. At
 A head that needs many credits must not starve behind short packets. When
 a waiting head is passed over at an output because its class has too little
 room, that output reserves the class for it: no other head is granted on
-that output and class until a head of that class is granted there. After
-a reserved head is granted, the output's round-robin goes on after that
-input. The ejection output has one such reservation.
+that output and class until a head of that class is granted there. While
+an output and class have a head that lacked room or was held off by a
+reservation, the next reservation there goes round-robin among all the
+heads that wait for them, whatever their own room. After a reserved head
+is granted, the output's round-robin goes on after that input. The
+ejection output has one such reservation.
 
 A head from the local port reaches the crossbar two cycles sooner than a
 head from a link. So on an output that a link packet has just released, a
 local head waits two cycles, and when its round-robin turn comes it holds
-new link heads off that output until it is granted.
+new link heads off that output until it is granted. Its turn comes when no
+link input between the last input granted there and the local port, in
+round-robin order, has a head waiting for that output, whatever its room.
+The hold keeps off link heads of the local head's class even while that
+class has too little room for it, but link heads of the other class only
+while the local head has room for its whole packet. A class-1 head held for
+class-0 room could otherwise close the class-1 cycle of its ring.
+
+Within one class these rules give every input its turn: while a head waits
+for an output, the other inputs are granted there at most four times before
+it. Within an input, while two VCs wait for one output, neither is granted
+there twice before the other.
 
 Loops and table sizes
 ---------------------
@@ -1465,6 +1479,12 @@ netlist.
      - Injection framing faults (early and late tails, a missing head),
        head-field flips on injection, and a disable of the local port in
        mid-packet.
+   * - ``+test=fairness``
+     - The bounds of Allocation from the pin times: two-flit packets from
+       every input to one output at its credit limit, with the local port
+       starting first and later, 16-flit against one-flit packets, and two
+       VCs of every link to the ejection port. Then class-1 packets must go
+       straight through past a local head that waits for class-0 room.
 
 Protocol models
 ~~~~~~~~~~~~~~~
