@@ -30,7 +30,14 @@ both channels on the top's floorplan and fails above 30 um
 the outline's aspect from the measured die width and height. A local port
 disabled in mid-packet now keeps its packet open until the rest arrives
 after the enable, where release 1.6 closed it with a killed tail and
-counted the rest as a framing fault (bench `inject`). A new layout of
+counted the rest as a framing fault (bench `inject`). The allocator now
+judges the local port's turn and hold, and the class reservations, from
+the heads that wait rather than from one cycle's room, and a reservation
+takes the VC of its input in the input's round-robin order. In release 1.6
+the local port, or three links, could wait through some 80 grants to
+others at an output short of room, and one VC of an input could be served
+up to eight times running while the other waited (bench `fairness`,
+[runs/allocator_fairness.rst](runs/allocator_fairness.rst)). A new layout of
 both levels from this floorplan has not yet been signed off.
 
 ## Release 1.6
@@ -174,12 +181,6 @@ the flow and the sign-off agree, and `make ir-virus` draws both levels at
 
 Open:
 
-- Two faults of the allocator in release 1.6: where the output's room is
-  short, the local port's round-robin turn and hold were judged from one
-  cycle's room, so the local port (or, at `NUM_VC` = 4, three links)
-  waited through many grants to others; and a class reservation chose the
-  VC of its input by a pointer that turned every cycle, so one VC could be
-  served several times running while the input's other VC waited.
 - The outline's aspect goal names figures (`width_um`, `height_um`) that
   the sign-off does not measure, so the top's sign-off reads SIGNOFF OPEN
   on that one item (pending row `rtr_top:goals:outline_aspect`). The
