@@ -131,21 +131,33 @@ module rtr_alloc #(
 
   assign charged[4] = |charge_amount_q[4*5 +: 5];
 
-  // VC choice and claims, updated with the charge of the grant register; a claim made at the last edge
-  // outlives the charge made there, because that grant was decided before the claim took effect
+  // VC choice and claims, updated with the grant register. A claim made at the last edge outlives the
+  // charge made there, because that grant was decided before the claim took effect, but no claim
+  // outlives a grant of its own holder: a holder granted at the edge that made its claim has left, and
+  // the claim would block the output for a cycle. All of this is read from registers.
   reg  [4*NUM_VC-1:0] last_out_vc_now;
   reg  [CLAIMS-1:0]   claim_valid_now;
+  reg  [CLAIMS-1:0]   claim_holder_seen;
   reg                 class_charged;
   integer             view_index;
+  integer             seen_lane;
 
   always @* begin
+    for (view_index = 0; view_index < CLAIMS; view_index = view_index + 1) begin
+      claim_holder_seen[view_index] = 1'b0;
+      for (seen_lane = 0; seen_lane < LANES; seen_lane = seen_lane + 1)
+        if ({29'd0, claim_input_q[view_index*3 +: 3]} == seen_lane / NUM_VC &&
+            {29'd0, claim_vc_q[view_index*3 +: 3]} == seen_lane % NUM_VC && seen_q[seen_lane])
+          claim_holder_seen[view_index] = 1'b1;
+    end
     for (view_index = 0; view_index < 8; view_index = view_index + 1) begin
       class_charged = |charge_vc_q[view_index*HALF +: HALF];
       last_out_vc_now[view_index*HALF +: HALF] = class_charged ? charge_vc_q[view_index*HALF +: HALF] :
                                                                  last_out_vc_q[view_index*HALF +: HALF];
-      claim_valid_now[view_index] = claim_valid_q[view_index] && !(class_charged && !claim_fresh_q[view_index]);
+      claim_valid_now[view_index] = claim_valid_q[view_index] && !(class_charged && !claim_fresh_q[view_index]) &&
+                                    !claim_holder_seen[view_index];
     end
-    claim_valid_now[8] = claim_valid_q[8] && !(charged[4] && !claim_fresh_q[8]);
+    claim_valid_now[8] = claim_valid_q[8] && !(charged[4] && !claim_fresh_q[8]) && !claim_holder_seen[8];
   end
 
   // Room of each output and class (slot 8 is the ejection queue), ahead of the requests. A head may
@@ -648,20 +660,15 @@ module rtr_alloc #(
     end
   endgenerate
 
-  // claims keep their holder while valid and until its head is granted
+  // claims keep their holder while valid, which ends when its head is granted
   reg     [CLAIMS-1:0]   claim_kept;
   reg     [CLAIMS*3-1:0] claim_next_input;
   reg     [CLAIMS*3-1:0] claim_next_vc;
   integer                next_index;
-  integer                holder_lane;
 
   always @* begin
     for (next_index = 0; next_index < CLAIMS; next_index = next_index + 1) begin
       claim_kept[next_index] = claim_valid_now[next_index];
-      for (holder_lane = 0; holder_lane < LANES; holder_lane = holder_lane + 1)
-        if ({29'd0, claim_input_q[next_index*3 +: 3]} == holder_lane / NUM_VC &&
-            {29'd0, claim_vc_q[next_index*3 +: 3]} == holder_lane % NUM_VC && seen_q[holder_lane])
-          claim_kept[next_index] = 1'b0;
       claim_next_input[next_index*3 +: 3] = claim_kept[next_index] ? claim_input_q[next_index*3 +: 3] :
                                                                      claim_new_input[next_index*3 +: 3];
       claim_next_vc[next_index*3 +: 3] = claim_kept[next_index] ? claim_vc_q[next_index*3 +: 3] :
