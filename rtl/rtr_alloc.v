@@ -98,8 +98,7 @@ module rtr_alloc #(
   reg  [4*NUM_VC-1:0] last_out_vc_q;
   reg  [CLAIMS-1:0]   claim_valid_q;
   reg  [CLAIMS-1:0]   claim_fresh_q;
-  reg  [CLAIMS*3-1:0] claim_input_q;
-  reg  [CLAIMS*3-1:0] claim_vc_q;
+  reg  [CLAIMS*LANES-1:0] claim_holder_q;
   reg  [LANES-1:0]    hungry_q;
   reg  [LANES-1:0]    hungry_blocked_q;
   reg  [LANES*4-1:0]  hungry_slot_q;
@@ -140,16 +139,10 @@ module rtr_alloc #(
   reg  [CLAIMS-1:0]   claim_holder_seen;
   reg                 class_charged;
   integer             view_index;
-  integer             seen_lane;
 
   always @* begin
-    for (view_index = 0; view_index < CLAIMS; view_index = view_index + 1) begin
-      claim_holder_seen[view_index] = 1'b0;
-      for (seen_lane = 0; seen_lane < LANES; seen_lane = seen_lane + 1)
-        if ({29'd0, claim_input_q[view_index*3 +: 3]} == seen_lane / NUM_VC &&
-            {29'd0, claim_vc_q[view_index*3 +: 3]} == seen_lane % NUM_VC && seen_q[seen_lane])
-          claim_holder_seen[view_index] = 1'b1;
-    end
+    for (view_index = 0; view_index < CLAIMS; view_index = view_index + 1)
+      claim_holder_seen[view_index] = |(claim_holder_q[view_index*LANES +: LANES] & seen_q);
     for (view_index = 0; view_index < 8; view_index = view_index + 1) begin
       class_charged = |charge_vc_q[view_index*HALF +: HALF];
       last_out_vc_now[view_index*HALF +: HALF] = class_charged ? charge_vc_q[view_index*HALF +: HALF] :
@@ -231,7 +224,7 @@ module rtr_alloc #(
         wire [CLAIMS-1:0] blocking;
 
         for (c = 0; c < CLAIMS; c = c + 1) begin : g_claim
-          assign blocking[c] = claim_valid_now[c] && !(claim_input_q[c*3 +: 3] == i && claim_vc_q[c*3 +: 3] == v);
+          assign blocking[c] = claim_valid_now[c] && !claim_holder_q[c*LANES + LANE];
         end
 
         // per slot: the output takes a head from this lane now
@@ -500,7 +493,6 @@ module rtr_alloc #(
   reg  [CLAIMS-1:0] slot_short;
   wire [LANES-1:0]  lane_starving;
   wire [LANES-1:0] starve_pick;
-  wire [5*3-1:0]   starve_pick_vc;
   reg  [5*4-1:0]   starve_pick_slot;
   reg  [4:0]       input_starving;
   integer          starve_index;
@@ -521,11 +513,6 @@ module rtr_alloc #(
         .request (lane_starving[i*NUM_VC +: NUM_VC]),
         .last    (last_vc_q[i*NUM_VC +: NUM_VC]),
         .grant   (starve_pick[i*NUM_VC +: NUM_VC])
-      );
-
-      rtr_alloc_index #(.WIDTH(NUM_VC)) u_index (
-        .onehot (starve_pick[i*NUM_VC +: NUM_VC]),
-        .index  (starve_pick_vc[i*3 +: 3])
       );
     end
   endgenerate
@@ -548,11 +535,8 @@ module rtr_alloc #(
   end
 
   // reservations, chosen from the starvation of the decision at the last edge
-  wire [CLAIMS-1:0]   claim_candidate;
-  wire [CLAIMS*3-1:0] claim_new_input;
-  reg  [CLAIMS*3-1:0] claim_new_vc;
-  integer             claim_index;
-  integer             claim_from;
+  wire [CLAIMS-1:0]       claim_candidate;
+  wire [CLAIMS*LANES-1:0] claim_new_holder;
 
   generate
     for (c = 0; c < CLAIMS; c = c + 1) begin : g_claim_pick
@@ -570,23 +554,14 @@ module rtr_alloc #(
         .grant   (input_pick)
       );
 
-      rtr_alloc_index #(.WIDTH(5)) u_index (
-        .onehot (input_pick),
-        .index  (claim_new_input[c*3 +: 3])
-      );
+      for (i = 0; i < INPUTS; i = i + 1) begin : g_holder
+        assign claim_new_holder[c*LANES + i*NUM_VC +: NUM_VC] = input_pick[i] ? starve_pick[i*NUM_VC +: NUM_VC] :
+                                                                               {NUM_VC{1'b0}};
+      end
 
       assign claim_candidate[c] = |starving;
     end
   endgenerate
-
-  always @* begin
-    for (claim_index = 0; claim_index < CLAIMS; claim_index = claim_index + 1) begin
-      claim_new_vc[claim_index*3 +: 3] = 3'd0;
-      for (claim_from = 0; claim_from < INPUTS; claim_from = claim_from + 1)
-        if ({29'd0, claim_new_input[claim_index*3 +: 3]} == claim_from)
-          claim_new_vc[claim_index*3 +: 3] = starve_pick_vc[claim_from*3 +: 3];
-    end
-  end
 
   // room registers
   generate
@@ -661,18 +636,15 @@ module rtr_alloc #(
   endgenerate
 
   // claims keep their holder while valid, which ends when its head is granted
-  reg     [CLAIMS-1:0]   claim_kept;
-  reg     [CLAIMS*3-1:0] claim_next_input;
-  reg     [CLAIMS*3-1:0] claim_next_vc;
-  integer                next_index;
+  reg     [CLAIMS-1:0]       claim_kept;
+  reg     [CLAIMS*LANES-1:0] claim_next_holder;
+  integer                    next_index;
 
   always @* begin
     for (next_index = 0; next_index < CLAIMS; next_index = next_index + 1) begin
       claim_kept[next_index] = claim_valid_now[next_index];
-      claim_next_input[next_index*3 +: 3] = claim_kept[next_index] ? claim_input_q[next_index*3 +: 3] :
-                                                                     claim_new_input[next_index*3 +: 3];
-      claim_next_vc[next_index*3 +: 3] = claim_kept[next_index] ? claim_vc_q[next_index*3 +: 3] :
-                                                                  claim_new_vc[next_index*3 +: 3];
+      claim_next_holder[next_index*LANES +: LANES] = claim_kept[next_index] ? claim_holder_q[next_index*LANES +: LANES] :
+                                                                             claim_new_holder[next_index*LANES +: LANES];
     end
   end
 
@@ -725,8 +697,7 @@ module rtr_alloc #(
       last_out_vc_q <= {(4*NUM_VC){1'b0}};
       claim_valid_q <= {CLAIMS{1'b0}};
       claim_fresh_q <= {CLAIMS{1'b0}};
-      claim_input_q <= {(CLAIMS*3){1'b0}};
-      claim_vc_q <= {(CLAIMS*3){1'b0}};
+      claim_holder_q <= {(CLAIMS*LANES){1'b0}};
       hungry_q <= {LANES{1'b0}};
       hungry_blocked_q <= {LANES{1'b0}};
       hungry_slot_q <= {(LANES*4){1'b0}};
@@ -769,8 +740,7 @@ module rtr_alloc #(
 
       claim_valid_q <= claim_kept | claim_candidate;
       claim_fresh_q <= claim_candidate & ~claim_kept;
-      claim_input_q <= claim_next_input;
-      claim_vc_q <= claim_next_vc;
+      claim_holder_q <= claim_next_holder;
     end
   end
 
