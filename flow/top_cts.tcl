@@ -116,12 +116,9 @@ foreach iterm $port_pins {
 # The allocator's registers, its grant and charge registers and the local ports' two registers that
 # take its grant hang on a third root, clocked alloc_offset later than the rest. The switch requests
 # leave the partitions about 3.8 ns after their clock pins and cross the whole one-cycle decision to
-# these registers. On the routed top of cdb850e at 1.0 ns, those paths had -0.776 ns, the paths
-# between the allocator's own registers -0.516 ns, which the offset does not move, and the paths that
-# these registers start towards the rest 0.729 ns (the crossbar) and 1.689 ns (the partitions), so
-# 0.2 ns more brings the first two nearer level. More would take the allocator's registers past the
-# 5.1 ns insertion limit, which they met by 0.26 ns at 1.0 ns in release 1.6.
-set alloc_offset 1.2
+# these registers, while the paths that these registers start had more than 1.1 ns to spare on the
+# routed top of release 1.1.
+set alloc_offset 1.0
 set alloc_pattern {^(u_alloc\.|gnt_valid|gnt_vc|grant_valid|grant_source|grant_vc|chg_valid|chg_vc|chg_len|u_eject\.charge_valid\$|u_inject\.grant\$)}
 set register_net [add_buffer clock_registers sg13g2_buf_16 $trunk_net $center_x $band_middle]
 set gate_net [add_buffer clock_gates sg13g2_buf_16 $trunk_net $center_x $band_middle]
