@@ -263,8 +263,12 @@ route-top: grt-top
 # defaults. The last route moved the allocator's paths by 0.035 to 0.128 ns below the repair's figure
 # (the third round by hand on one database at margins of 0.1, 0.2 and 0.3 ns), and the repair reaches
 # only part of its margin there, so the last round repairs to 0.3 ns.
+# The last two rounds only size and swap pins. Their buffer moves built trees from global routes that
+# the eco routes had left short (RSZ-0074), and once such a net was kept from the repair, a later move
+# that connected a pin to it stopped the stage (ODB-0372 in the third round at cdb850e, ODB-0373 in the
+# second at ccdef60).
 TOP_ECO_ROUNDS := 3
-TOP_ECO_SEQUENCE :=
+TOP_ECO_SEQUENCE := sizeup,swap,buffer sizeup,swap sizeup,swap
 TOP_ECO_SETUP_MARGIN := 0.1 0.1 0.3
 TOP_ECO_PASSES :=
 TOP_ECO_SETTINGS := rounds=$(TOP_ECO_ROUNDS) sequence=$(TOP_ECO_SEQUENCE) margin=$(TOP_ECO_SETUP_MARGIN) passes=$(TOP_ECO_PASSES)
