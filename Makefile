@@ -258,18 +258,16 @@ route-top: grt-top
 	  $(OPENROAD) flow/top_route.tcl > $(TOP)/logs/route.log 2>&1)
 	@grep "^detailed route:" $(TOP)/logs/route.log
 
-# The top's repair takes a third round, since its second left a few endpoints within 10 ps. Its setup
-# repair's moves, margin and passes are one value, or one for each round; empty takes the stage's
-# defaults. The last route moved the allocator's paths by 0.035 to 0.128 ns below the repair's figure
-# (the third round by hand on one database at margins of 0.1, 0.2 and 0.3 ns), and the repair reaches
-# only part of its margin there, so the last round repairs to 0.3 ns.
-# The last two rounds only size and swap pins. Their buffer moves built trees from global routes that
-# the eco routes had left short (RSZ-0074), and once such a net was kept from the repair, a later move
-# that connected a pin to it stopped the stage (ODB-0372 in the third round at cdb850e, ODB-0373 in the
-# second at ccdef60).
-TOP_ECO_ROUNDS := 3
-TOP_ECO_SEQUENCE := sizeup,swap,buffer sizeup,swap sizeup,swap
-TOP_ECO_SETUP_MARGIN := 0.1 0.1 0.3
+# The top's repair takes one round. Its later rounds stopped in each of three builds on the routes
+# that the first round's eco route leaves: RSZ-0074 on a net whose global route misses a pin, then a
+# move on that net once it was kept from the repair (ODB-0372 in the third round at cdb850e, ODB-0373
+# in the second at ccdef60), and, with sizing and pin swaps alone, the incremental global route over
+# nets whose guides no longer cover their pins (GRT-0304, then GRT-0116, second round at 0dedf3a). The
+# setup repair's moves, margin and passes are one value, or one for each round; empty takes the
+# stage's defaults.
+TOP_ECO_ROUNDS := 1
+TOP_ECO_SEQUENCE := sizeup,swap,buffer
+TOP_ECO_SETUP_MARGIN := 0.1
 TOP_ECO_PASSES :=
 TOP_ECO_SETTINGS := rounds=$(TOP_ECO_ROUNDS) sequence=$(TOP_ECO_SEQUENCE) margin=$(TOP_ECO_SETUP_MARGIN) passes=$(TOP_ECO_PASSES)
 
