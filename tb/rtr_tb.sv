@@ -2800,10 +2800,9 @@ module rtr_tb;
     return text;
   endfunction
 
-  // other inputs granted at most four times while an input has a head waiting
-  function automatic void check_input_turns(string what, int ids [$]);
+  // most grants to other inputs while an input has a head waiting
+  function automatic void input_turns(int ids [$], output int worst [5]);
     int others [5];
-    int worst [5];
     for (int s = 0; s <= 4; s++) begin
       others[s] = 0;
       worst[s] = 0;
@@ -2818,6 +2817,12 @@ module rtr_tb;
             worst[s] = others[s];
         end else
           others[s] = 0;
+  endfunction
+
+  // other inputs granted at most four times while an input has a head waiting
+  function automatic void check_input_turns(string what, int ids [$]);
+    int worst [5];
+    input_turns(ids, worst);
     $display("%s: most grants to others while a head waits, by input: %0d %0d %0d %0d %0d", what,
              worst[0], worst[1], worst[2], worst[3], worst[4]);
     for (int s = 0; s <= 4; s++)
@@ -2854,6 +2859,105 @@ module rtr_tb;
     $display("%s: %0d grants of a vc running while another vc of its input waited", what, passed);
   endfunction
 
+  // Link 2's neighbor withholds its credits for 80 cycles from cycle 30, so that class 0 runs out of room there
+  // and then runs at its credit limit while they come back. The local port starts at each cycle of one round of
+  // the links' two-flit turns.
+  task automatic fairness_short_room();
+    int ids [$];
+    int worst [5];
+    int most [5];
+    int first;
+    int peak;
+    int peak_start;
+    string peak_order;
+    first = urange(0, 24);
+    for (int s = 0; s <= 4; s++)
+      most[s] = 0;
+    peak = -1;
+    peak_start = first;
+    peak_order = "";
+    for (int start = first; start < first + 10; start++) begin
+      int locals [$];
+      ids.delete();
+      locals.delete();
+      for (int i = 0; i < 40; i++)
+        for (int k = 0; k < 4; k++) begin
+          ids.push_back(new_packet(k, 0, 1, 2, 2, 0));
+          pkts[ids[ids.size() - 1]].fixed_vc = 0;
+        end
+      for (int i = 0; i < 40; i++)
+        locals.push_back(new_packet(LOCAL, 0, 1, 2, 2, 0));
+      foreach (ids[i])
+        queue(ids[i]);
+
+      for (int t = 0; t < 110; t++) begin
+        if (t == start)
+          foreach (locals[i])
+            queue(locals[i]);
+        if (t == 30)
+          lk[2].hold_credit = '1;
+        tick();
+      end
+      lk[2].hold_credit = 0;
+
+      foreach (locals[i])
+        ids.push_back(locals[i]);
+      wait_quiet("fairness at link 2 short of room");
+      departure_order(ids);
+      input_turns(ids, worst);
+      for (int s = 0; s <= 4; s++) begin
+        if (worst[s] > 4)
+          fail($sformatf("fairness at link 2 short of room, local port %0d cycles after the links: input %0d waited with a head through %0d grants to others",
+                         start, s, worst[s]));
+        if (worst[s] > most[s])
+          most[s] = worst[s];
+        if (worst[s] > peak) begin
+          peak = worst[s];
+          peak_start = start;
+          peak_order = order_text(ids, 0, 200);
+        end
+      end
+    end
+    $display("fairness at link 2 short of room, local port %0d to %0d cycles after the links: most grants to others while a head waits, by input: %0d %0d %0d %0d %0d",
+             first, first + 9, most[0], most[1], most[2], most[3], most[4]);
+    $display("fairness at link 2 short of room: inputs in the order they left link 2, local port %0d cycles after the links:%s",
+             peak_start, peak_order);
+  endtask
+
+  // The neighbors on links 0, 2 and 3 withhold their credits for 60 cycles first, so that each class runs out of
+  // room once. The bound is 0.999 rather than 0.99, because one lost cycle in a hundred must fail.
+  task automatic fairness_one_flit_rate();
+    real rate [5];
+    int links [3];
+    int outputs [4];
+    links = '{0, 2, 3};
+    outputs = '{0, 2, 3, LOCAL};
+    any_class = 1;
+    pump_to(0, 2, 1, 1, 0, 8);
+    pump_to(1, 3, 1, 1, 0, 8);
+    pump_to(2, LOCAL, 1, 1, 0, 8);
+    pump_to(LOCAL, 0, 1, 1, 0, 8);
+    tick(200);
+
+    foreach (links[i])
+      lk[links[i]].hold_credit = '1;
+    tick(60);
+    foreach (links[i])
+      lk[links[i]].hold_credit = 0;
+    tick(400);
+
+    measure(4000, rate);
+    $display("fairness one-flit rate in class 0: ports 0, 2, 3 and 4 moved %0.4f %0.4f %0.4f %0.4f flits per cycle",
+             rate[0], rate[2], rate[3], rate[LOCAL]);
+    foreach (outputs[i])
+      if (rate[outputs[i]] < 0.999)
+        fail($sformatf("fairness one-flit rate in class 0: port %0d moved %0.4f flits per cycle, below 0.999",
+                       outputs[i], rate[outputs[i]]));
+    pumps_off();
+    any_class = 0;
+    wait_quiet("fairness one-flit rate");
+  endtask
+
   task automatic run_fairness();
     int ids [$];
     configure(1, 1, 3, 3);
@@ -2882,6 +2986,10 @@ module rtr_tb;
       $display("%s: inputs in the order they left link 2:%s", what, order_text(ids, 0, 64));
       check_input_turns(what, ids);
     end
+
+    // link 2 short of room, and one-flit packets in one class
+    fairness_short_room();
+    fairness_one_flit_rate();
 
     // 16-flit packets from links 0, 1 and 2 against one-flit packets from link 3 and the local port, out of
     // link 3 in class 0 while its neighbor reads slowly
@@ -2958,7 +3066,7 @@ module rtr_tb;
       "regs": watchdog = 40000;
       "starve": watchdog = 30000;
       "inject": watchdog = 16000;
-      "fairness": watchdog = 14000;
+      "fairness": watchdog = 30000;
       default: watchdog = 1000;
     endcase
     if (test == "resets")
