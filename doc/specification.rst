@@ -861,10 +861,11 @@ standard cells. The partition's floorplan keeps the frozen outline and checks
 the utilization that the current netlist needs against its target (53.1%
 after that change), so the top's outline follows unchanged. Two more
 changes followed from failing bench runs, both in the top: the allocator's
-round-robin between inputs and between the VCs of an input (39bdce3 and
-01fe0cc, run ``fairness``), and the local port's disable in mid-packet
-(b334a8e, run ``inject``). With them the top has 24,611 logic cells, 3,457
-flip-flops and 434,846 um2 of standard cells after scan, inside the same
+round-robin between inputs and between the VCs of an input, with the end of
+a reservation when its holder is granted (39bdce3, 01fe0cc, 23954fc and
+0cd29d4, run ``fairness``), and the local port's disable in mid-packet
+(b334a8e, run ``inject``). With them the top has 25,023 logic cells, 3,502
+flip-flops and 433,905 um2 of standard cells after scan, inside the same
 outline.
 
 Clocks and modes

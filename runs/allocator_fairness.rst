@@ -117,3 +117,56 @@ longest path at 30 gates against 32 at 803a5b4, from the class room
 registers through both arbiters into the charge. The hold's input leaves the
 input stage's picks and takes a few gates to its register. No layout or
 sign-off timing was run.
+
+A reservation's last cycle
+--------------------------
+
+On cdb850e the local port could still starve at ``NUM_VC`` = 4, and an
+output fed by one link lost single cycles. A reservation is chosen from the
+starvation of the decision at the last edge, and it could go to the lane
+that the same decision granted. ``claim_fresh_q`` kept such a reservation
+through that grant's charge, so for one cycle the output and class stayed
+reserved for a head that had already left. In that cycle no other head
+could take the output: the local head's hold was cleared while it still
+waited, and the other VCs of the same link found the output closed.
+
+23954fc ends a reservation in the cycle after its holder is granted,
+including a grant at the edge that set it: ``claim_valid_now`` also drops a
+reservation whose holder has ``seen_q`` set, which ``claim_kept`` already did
+for the next state. Decoding the holder's input and VC for that check
+placed the top at -1.797 ns (from the ejection charge through the
+reservations to the lanes), against +0.094 ns for cdb850e with the same
+flow. 0cd29d4 keeps the holder as one bit a lane, so the check is an AND-OR
+of ``seen_q`` with that register, and the top placed at -0.251 ns, from
+``seen_q`` through the reservations into the lanes. The one-hot holder adds
+36 flip-flops at ``NUM_VC`` = 2.
+
+d1ede33 adds two parts to the ``fairness`` run. In the first, link 2's
+neighbor withholds its credits for 80 cycles, so that class 0 there runs
+out of room and then runs at its credit limit, while every neighbor
+chooses each packet's VC by its credits; the local port starts at each of
+ten cycles of one round of the links' two-flit turns, and every input is
+held to four grants of others. In the second, one-flit packets of class 0
+leave on four outputs, each fed by one input, with the links' packets on
+every VC, and each output must move at least 0.999 flit a cycle over 4,000
+cycles. The run grows from 6,966 to about 18,500 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, ``NUM_VC`` = 4
+     - cdb850e (seeds 1 to 10)
+     - 23954fc and 0cd29d4
+   * - local port at link 2 short of room
+     - waits through 124 to 132 grants to the links
+     - at most 4 grants to others, every input
+   * - one-flit rate in class 0
+     - links 2 and 3 at 0.9850 to 0.9960 flit a cycle
+     - 1.0000 on every output
+
+Both parts pass at ``NUM_VC`` = 2 on both RTLs of the mend. On 0cd29d4,
+``fairness`` passed with seeds 1 to 5 at ``NUM_VC`` = 4 and 1 to 3 at
+``NUM_VC`` = 2; with the run as it was before d1ede33, the runs
+``fairness``, ``workload``, ``inject``, ``starve``, ``transit``, ``onevc``
+and ``random`` (seeds 1 and 2) passed at ``NUM_VC`` = 2, and the same
+without ``starve`` and ``onevc`` at ``NUM_VC`` = 4.

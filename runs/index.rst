@@ -648,3 +648,48 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
      - 
      - 
+   * - first build of release 1.7's layout: ``make signoff`` on a clean clone, 8 threads; the top's third eco round stopped on ODB-0372 after RSZ-0074 (``signoff_release_1_7.rst``)
+     - cdb850e
+     - partition SIGNOFF PASS; top to its third eco round
+     - +0.058 (partition, flow); top +0.094 placed, -0.774 at global route, -0.683 routed
+     - 
+     - +0.094 (partition, flow)
+     - 0 (both)
+     - 0
+     - 
+   * - top placements of the reservation mend: the holder decoded (f5601d1, 8 and 4 threads) and the holder one-hot (0cd29d4), 4 threads (``allocator_fairness.rst``)
+     - f5601d1; 0cd29d4
+     - placement
+     - -1.797; -0.251
+     - -326.12; -19.09
+     - -0.586; -0.422
+     - 
+     - 
+     - 
+   * - the top's clock tree with the allocator's root 1.2 ns late (``signoff_release_1_7.rst``)
+     - 5b61a8a
+     - clock tree
+     - -0.480 (insertion 5.144 ns, over 5.1 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - second and third builds of release 1.7's layout: the top's second eco round stopped on ODB-0373, then without buffer moves on GRT-0116 (``signoff_release_1_7.rst``)
+     - ccdef60; 0dedf3a
+     - the top's second eco round
+     - clock tree -0.346, global route -1.199, routed -0.833, after one round -0.754
+     - -126.50 (after one round)
+     - +0.055
+     - 0 (top)
+     - 0
+     - 
+   * - release 1.7: ``make signoff`` on a clean clone, 8 threads, build seeded from a build of the same inputs, the top's repair in one round (``signoff_release_1_7.rst``)
+     - b401c45
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on setup, port skew and a stale pending row; flat timing fails on setup
+     - +0.084 (partition), -0.754 (top), -0.754 (flat)
+     - -126.51 (top)
+     - +0.086 (partition), +0.055 (top), +0.021 (flat)
+     - 0 (both)
+     - 0
+     - 589,640 (top)

@@ -61,3 +61,17 @@ The item stays pending with the aspect measured from the sign-off's own
 figures, ``die_width_um / die_height_um`` = 3,708.00 / 2,638.02 = 1.406.
 A goal that reads ``die_width_um / die_height_um`` would give 1.406 on
 release 1.4's outline, by the figures of attempt 1's run.
+
+The corrected limit
+-------------------
+
+The locked limits of the top now define ``outline_aspect`` as
+``die_width_um / die_height_um`` with the same bounds. In release 1.7
+(``make signoff`` at b401c45, outline 3,708.00 x 2,630.46 um) the goals
+read::
+
+   outline_aspect/min pass 1.4096 (at least 1.35)
+   outline_aspect/max pass 1.4096 (at most 1.45)
+   pending/outline_aspect fail nothing fails under the pending row rtr_top:goals:outline_aspect: remove the row
+
+and the row was removed from ``signoff/pending``.

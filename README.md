@@ -13,64 +13,67 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ![rtr_top after routing](runs/rtr_top_route.png)
 
-The top of release 1.6 (`make signoff` at 5119906), drawn from its final
+The top of release 1.7 (`make signoff` at b401c45), drawn from its final
 DEF with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
-## Since release 1.6
+## Release 1.7
 
-Main has changed since release 1.6 in the top's floorplan and limits, and
-the figures below are still release 1.6's. The channels between the
-partitions of each half now round down to the row grid, 26.46 um instead of
-30.24 um, within the requirement's 30 um for plain channels, and the die is
-3,708.00 x 2,630.46 um (9,754,046 um2, aspect 1.410). `make check` measures
-both channels on the top's floorplan and fails above 30 um
-([runs/flow_checks.rst](runs/flow_checks.rst)). The top's limits now define
-the outline's aspect from the measured die width and height. A local port
-disabled in mid-packet now keeps its packet open until the rest arrives
-after the enable, where release 1.6 closed it with a killed tail and
-counted the rest as a framing fault (bench `inject`). The allocator now
-judges the local port's turn and hold, and the class reservations, from
-the heads that wait rather than from one cycle's room, and a reservation
-takes the VC of its input in the input's round-robin order. In release 1.6
-the local port, or three links, could wait through some 80 grants to
-others at an output short of room, and one VC of an input could be served
-up to eight times running while the other waited (bench `fairness`,
-[runs/allocator_fairness.rst](runs/allocator_fairness.rst)). A new layout of
-both levels from this floorplan has not yet been signed off.
+Release 1.7 is commit b401c45, built by `make signoff` on a clean clone
+beside the checkout, and is a new layout of both levels
+([runs/signoff_release_1_7.rst](runs/signoff_release_1_7.rst)). Against
+release 1.6 it holds three repairs of the allocator and the local port,
+and a new floorplan of the top:
+
+- The allocator judges the local port's turn and hold, and the class
+  reservations, from the heads that wait rather than from one cycle's room,
+  a reservation takes the VC of its input in the input's round-robin order,
+  and a reservation ends in the cycle after its holder is granted. In
+  release 1.6 the local port, or three links, could wait through some 80
+  grants to others at an output short of room, one VC of an input could be
+  served up to eight times running while the other waited, and at
+  `NUM_VC` = 4 an output fed by one link lost single cycles (bench
+  `fairness`, [runs/allocator_fairness.rst](runs/allocator_fairness.rst)).
+- A local port disabled in mid-packet keeps its packet open until the rest
+  arrives after the enable, where release 1.6 closed it with a killed tail
+  and counted the rest as a framing fault (bench `inject`).
+- The channels between the partitions of each half are 26.46 um instead of
+  30.24 um, within the requirement's 30 um for plain channels, and the die
+  is 3,708.00 x 2,630.46 um (9,753,746 um2, aspect 1.410). `make check`
+  measures both channels on the top's floorplan and fails above 30 um
+  ([runs/flow_checks.rst](runs/flow_checks.rst)). The top's locked limits
+  define the outline's aspect from the measured die width and height, and
+  that goal now passes.
+
+**The partition `rtr_port` is signed off (SIGNOFF PASS, 29 checks). The
+top `rtr_top` is not signed off: SIGNOFF FAIL with 27 checks passed, on
+setup (-0.754 ns in the allocator's one-cycle decision, in `func` and
+`mbist`), port skew (0.522 ns against 0.5 ns) and one pending row that no
+longer fails (the outline's aspect, removed since).** Every other check of
+the top passes: hold, drc, lvs, antenna, electrical, drop, power, bench,
+coverage, mutants and equivalence among them. The allocator's decision
+grew with the repairs, so the top placed at -0.251 ns where releases 1.0 to
+1.6 placed at about +0.3 ns, and the top's repair after routing keeps one
+round, because each later round stopped on the routes that the first
+round leaves. `make flat-timing` misses setup by the same 0.754 ns, and
+every other project check that finished passes (`make virus-report` had
+not finished when these figures were taken). The misses stand in
+`signoff/pending`.
+
+The bench of this release run is that of b401c45. The two parts that the
+`fairness` run gained after it (d1ede33: the local port at an output short
+of room and one-flit rate in one class, both at `NUM_VC` = 4) were run at
+`NUM_VC` = 2 and 4 outside the release run, and CI runs them.
 
 ## Release 1.6
 
-Release 1.6 is commit 5119906, built by `make signoff` on a clean clone
-beside the checkout. Its flow is release 1.5's with the partition's two
-eco rounds as stages of their own, and the last round timing the link
-inputs at 3.4 ns, the arrival that flat timing of release 1.5 measured
-(3.19 ns, against the plan's 3.1 ns) and 0.2 ns more; the sign-off and
-the views keep the plan's 3.1 ns (`constraints/rtr_port_eco.sdc`, records:
-[runs/link_input_budget.rst](runs/link_input_budget.rst),
-[runs/signoff_release_1_6.rst](runs/signoff_release_1_6.rst)). Its
-partition stages up to detailed routing and the top's up to placement were
-taken by their content hashes from release 1.5's build, and so was the
-partition's first eco round, which release 1.5 ran on the same inputs
-inside its one eco stage (the new stage's stamp was written from those
-inputs' hash); the rest ran in the release run. **The partition `rtr_port`
-is signed off (SIGNOFF PASS, 29 checks). The top `rtr_top` reads SIGNOFF
-OPEN with 29 checks passed: every check passes, timing included, and only
-the outline's aspect goal stays open, because the locked limit names
-figures that the sign-off does not measure. Every project check passes, flat timing of both levels
-included, and `make signoff` reported no failed step.**
-
-- `rtr_port`: SIGNOFF PASS. Setup +0.043 ns and hold +0.076 ns (release
-  1.5: +0.065 ns and +0.076 ns).
-- `rtr_top`: SIGNOFF OPEN on the aspect goal alone. Setup +0.080 ns and
-  hold +0.076 ns (release 1.5: +0.071 ns and +0.055 ns); port skew
-  0.356 ns against 0.5 ns.
-- Flat timing passes in every mode and corner: setup +0.080 ns in the
-  top's allocator, hold +0.043 ns (release 1.5: +0.002 ns on the link
-  input `rx2_valid`, and +0.038 ns). The link inputs now have +0.245 ns
-  or more (by hand on the same netlists and extraction,
-  [runs/link_input_budget.rst](runs/link_input_budget.rst)).
+Release 1.6 (commit 5119906) is the layout of the RTL before these repairs
+on the floorplan of 30.24 um channels. Its partition read SIGNOFF PASS and
+its top SIGNOFF OPEN on the outline's aspect goal alone (whose locked limit
+then named figures that the sign-off does not measure), with setup
++0.080 ns in the allocator and every project check passing
+([runs/signoff_release_1_6.rst](runs/signoff_release_1_6.rst)).
 
 Releases 1.5 (f7164ce), 1.4 (5e030a2), 1.3 (fcecbfb), 1.2 (d957751), 1.1
 (0a0b9bc) and 1.0 (514a811) are recorded in
@@ -89,19 +92,22 @@ at 53% utilization of the partition (see the specification, RTL freeze):
 | figure | `rtr_port` | `rtr_top` |
 |---|---|---|
 | standard-cell area after scan | 480,624 um2 | 431,609 um2 |
-| outline | 3,667.68 x 483.84 um | 3,708.00 x 2,638.02 um |
-| die area | | 9.782 mm2 |
+| outline | 3,667.68 x 483.84 um | 3,708.00 x 2,630.46 um (channels of 26.46 um since release 1.7; 3,708.00 x 2,638.02 um at freeze) |
+| die area | | 9.754 mm2 |
 
-One change followed, with its failing bench case: a packet that turns back
-on the link it came in on takes class 0 unless it wraps, as in the
-reference model (dc4014d).
+Changes followed, each with its failing bench case: a packet that turns
+back on the link it came in on takes class 0 unless it wraps, as in the
+reference model (dc4014d); the allocator's round-robin and reservations
+(39bdce3, 01fe0cc, 23954fc, 0cd29d4); and the local port's disable in
+mid-packet (b334a8e). The top now has 25,023 logic cells, 3,502
+flip-flops and 433,905 um2 of standard cells after scan.
 
 ## Targets and results
 
-Figures are from release 1.6 (`make signoff` at 5119906 on a clean clone,
-its partition stages up to the first eco round and the top's up to
-placement taken from release 1.5's build;
-[runs/signoff_release_1_6.rst](runs/signoff_release_1_6.rst)) unless the
+Figures are from release 1.7 (`make signoff` at b401c45 on a clean clone,
+its partition and the top up to detailed routing taken by content hash from
+a build of the same inputs;
+[runs/signoff_release_1_7.rst](runs/signoff_release_1_7.rst)) unless the
 row names another run. Slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and 220 ps of setup uncertainty; hold is at the fast corner. Placement
 slack uses ideal clocks, the later stages propagated clocks, and the final
@@ -109,44 +115,45 @@ figures extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| per-port throughput | at least 0.99 flit a cycle | 0.9997 (`FIGURE port_flits_per_cycle`) | bench `workload`, both sign-off runs |
+| per-port throughput | at least 0.99 flit a cycle | 0.9997 (`FIGURE port_flits_per_cycle`); 1.0000 on every output with one-flit packets in one class at `NUM_VC` = 2 and 4 (bench `fairness`, d1ede33) | bench `workload`, both sign-off runs |
 | transit, west pin to east pin | at most 12 cycles | 9 (`FIGURE transit_cycles`) | bench `transit` |
-| bench runs | all pass | 15 of 15 items (top), 14 of 14 (partition) | both sign-off runs |
-| coverage | 90% of lines and branches | top 98.41% of lines, 96.65% of branches; partition 98.06%, 97.16% | both sign-off runs |
+| bench runs | all pass | 16 of 16 items (top), 14 of 14 (partition) | both sign-off runs |
+| coverage | 90% of lines and branches | top 98.55% of lines, 96.93% of branches; partition 98.06%, 97.16% | both sign-off runs |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30 (17 of 20 in control); partition 26 of 30 (18 of 20) | both sign-off runs |
 | `NUM_VC` | 2, 4 or 8, nearest 15,000 cells | 2; 4 works with one packet credit a class unused; 8 below the per-port throughput (specification, Number of virtual channels) | [runs/trial_synthesis.rst](runs/trial_synthesis.rst), bench at 4 and 8 |
 | partition outline | 1,774,600 um2 | 3,667.68 x 483.84 um, 1,774,570 um2 | partition sign-off |
-| top outline | 9,782,000 um2, aspect 1.35 to 1.45 | 3,708.00 x 2,638.02 um, 9,781,778 um2, aspect 1.406 (the aspect goal itself errors) | top sign-off |
-| placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top +0.342 ns, with the allocator's clock pins 1.0 ns late | flow |
-| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 4.836 ns at a register on the allocator's root, which is 1.0 ns late on purpose; the top's own registers 3.535 to 4.836 ns (over its share), partitions 2.468 to 2.506 ns of their own | `make clock-tree` |
+| top outline | 9,782,000 um2, aspect 1.35 to 1.45 | 3,708.00 x 2,630.46 um, 9,753,746 um2, aspect 1.410 | top sign-off (goals) |
+| channels between partitions | at most 30 um | 26.46 um in each half | `make check` |
+| placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top -0.251 ns, with the allocator's clock pins 1.0 ns late | flow |
+| insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 5.006 ns at a register on the allocator's root (`chg_len[0]`), which is 1.0 ns late on purpose; the top's own registers 3.290 to 5.006 ns (over its share), partitions 2.468 to 2.505 ns of their own | `make clock-tree` |
 | global route | no overflow | partition 0, top 0 | flow |
 | detailed route | 0 DRC, 0 antenna, no Metal4 in the corridor | 0, 0 and 0 at both levels; sign-off drc, lvs, routing and antenna pass at both | flow, both sign-off runs |
-| routed slack, partition | 0 | setup +0.043 ns, hold +0.076 ns (flow +0.010 ns, +0.091 ns) | partition sign-off |
-| routed slack, top | 0 | setup +0.080 ns, hold +0.076 ns (flow +0.080 ns, +0.062 ns) | top sign-off |
-| port skew, top | 0.5 ns from the mean arrival | 0.356 ns at the slow corner (`timeout[11]`) | top sign-off |
-| flat timing, both levels | 0 | setup +0.080 ns at slow in func and mbist (the top's allocator), shift +6.046 ns; hold +0.043 ns at fast in every mode | `make flat-timing` |
-| power | 505.9 mW budget (1.25 times the power virus) | 406.04 mW (partitions 86.30 mW each, alone); power virus 397.70 mW | top sign-off; `make virus-report` |
-| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.92 mV (VDD), 2.91 mV (VSS); top 7.92 mV (VDD), 8.32 mV (VSS); at 1.25 times the power virus: partition 3.51 / 3.52 mV, top 9.79 / 10.33 mV (VDD / VSS, `make ir-virus`) | both sign-off runs; [runs/rtr_top_ir.rst](runs/rtr_top_ir.rst) |
+| routed slack, partition | 0 | setup +0.084 ns, hold +0.086 ns (flow +0.058 ns, +0.094 ns) | partition sign-off |
+| routed slack, top | 0 | **setup -0.754 ns** (233 of 7,976 endpoints, 126.5 ns in all, the allocator), hold +0.055 ns (flow -0.754 ns, +0.055 ns) | top sign-off |
+| port skew, top | 0.5 ns from the mean arrival | **0.522 ns** at the slow corner (`timeout[11]` at 3.146 ns, mean 3.668 ns) | top sign-off |
+| flat timing, both levels | 0 | **setup -0.754 ns** at slow in func and mbist (the top's allocator), shift +6.201 ns; hold +0.021 ns at fast in every mode | `make flat-timing` |
+| power | 505.9 mW budget (1.25 times the power virus) | 412.42 mW (partitions 86.27 mW each, alone); `make virus-report` not finished (release 1.6: 397.70 mW) | top sign-off; `make virus-report` |
+| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.87 mV (VDD), 2.90 mV (VSS); top 9.32 mV (VDD), 10.5 mV (VSS) | both sign-off runs |
 | partition sign-off | SIGNOFF PASS | **PASS** (29 pass) | partition sign-off |
-| top sign-off | SIGNOFF PASS | OPEN (29 pass; only the aspect goal open, whose limit names figures that the sign-off does not measure) | top sign-off |
+| top sign-off | SIGNOFF PASS | **FAIL** (27 pass; failed: slack and clocks on the two misses above, and goals on the pending row of the outline's aspect, which passes and was removed since) | top sign-off |
 
 The project's own checks on the final databases and netlists
 (`make signoff` runs them beside and after the top's sign-off):
 
 | check | result |
 |---|---|
-| `make flat-timing` | PASS: setup +0.080 ns at slow in func and mbist (shift +6.046 ns); hold +0.043 ns at fast, +0.097 ns at typ, +0.202 ns at slow |
-| `make clock-tree` | PASS: 4.836 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.535 to 4.836 ns, over their planned 2.0 ns share |
+| `make flat-timing` | **FAIL**: setup -0.754 ns at slow in func and mbist (shift +6.201 ns); hold +0.021 ns at fast, +0.141 ns at typ, +0.220 ns at slow |
+| `make clock-tree` | PASS: 5.006 ns through the hierarchy at a register on the allocator's root (limit 5.1 ns); the top's own registers 3.290 to 5.006 ns, over their planned 2.0 ns share |
 | `make clock-slew` | PASS in every mode and corner |
 | `make scan-sim` | PASS: 4 chains of the partition, 21 chains of the top, 0 failing |
 | `make reset-sim` | PASS at both levels |
 | `make mbist-sim` | PASS: `BIST_STATUS` 0x0000000f about 1,587 cycles after the start; `u_port0` busy for 1,555 cycles; refused starts on an enabled and a busy port. With one SRAM data bit tied to 0 (`MBIST_ARGS="--break-sram 5"`, run after release 1.4's `make signoff` on its build) it read 0x000000ff and failed, as it must |
-| `make ir` | partition 2.53 / 2.45 mV (VDD / VSS) at 80.1 mW; top 7.35 / 7.60 mV at 355.3 mW |
+| `make ir` | partition 2.53 / 2.45 mV (VDD / VSS) at 80.1 mW; top 8.78 / 9.82 mV at 359.7 mW |
 | `make check-grid` | PASS at both levels |
-| `make check` | PASS |
+| `make check` | PASS: both channels 26.46 um |
 | `make views` | PASS: both levels' views in `build/views`, each GDS read with 0 errors |
-| `make virus-report` | PASS: 397.70 mW on the final netlists (partitions 84.3 to 84.7 mW, the top's own cells 59.6 mW), 331.4 mA a rail |
-| `make ir-virus` | run after `make signoff` on the same build: release 1.6 at 1.25 times the power virus (497.1 mW): partition 3.51 / 3.52 mV, top 9.79 / 10.33 mV (VDD / VSS), limit 15 mV; release 1.5 9.57 / 10.37 mV; release 1.4 9.85 / 9.97 mV; release 1.3 10.50 / 10.10 mV; the top of a922ff1, before the grid fixes, 21.2 mV on VDD ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
+| `make virus-report` | had not finished when these figures were taken (release 1.6: 397.70 mW) |
+| `make ir-virus` | not run on release 1.7; release 1.6 at 1.25 times the power virus (497.1 mW): partition 3.51 / 3.52 mV, top 9.79 / 10.33 mV (VDD / VSS), limit 15 mV ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
 
@@ -157,70 +164,57 @@ full-size RTL of both levels with `NUM_VC` = 2, the bench with every run
 passing, coverage and mutants, the constraints of both levels in the three
 modes, and both levels taken from RTL to GDS by one `make signoff`: clock
 trees with the top's clock gates on a root of their own and the
-allocator's registers on another, 1.0 ns late, which the top's placement
-already sees, global routes without overflow, rounds of repair on
-extracted parasitics after detailed routing (two in the partition, three
-in the top, every clock net with its parasitics and the antenna diodes
-kept out of the repairs' fanout; the partition's last round times the
-link inputs at their measured arrival through the top), with buffers
-beside SRAM inputs near their slew limit, an antenna stage that puts a diode beside each gate
-whose net still fails, fill,
-GDS with the partitions merged, hand-off views of both levels (`make
-views`), the power virus's activity and power on the final netlists, the
-memory BIST on the final netlists with its failing cases, and the
-integration notes ([doc/integration.rst](doc/integration.rst)). The
-partition is signed off, and every check of the top's sign-off passes:
-setup and hold, port skew, drc, lvs, antenna, electrical and drop among
-them. Every project check passes, flat timing of both levels in every mode
-and corner included. The top's registers are balanced to the partitions'
-registers, and the partition's views carry the clock-pin transition that
-the top delivers. Every top port has its buffer, the link ports' in rows in
-the side margins; the outlines meet their area goals. The drop analyses of
-the flow and the sign-off agree, and `make ir-virus` draws both levels at
-1.25 times the power virus.
+allocator's registers on another, 1.0 ns late, global routes without
+overflow, rounds of repair on extracted parasitics after detailed routing
+(two in the partition, one in the top, every clock net with its parasitics
+and the antenna diodes kept out of the repairs' fanout; the partition's
+last round times the link inputs at their measured arrival through the
+top), with buffers beside SRAM inputs near their slew limit, an antenna
+stage that puts a diode beside each gate whose net still fails, fill, GDS
+with the partitions merged, hand-off views of both levels (`make views`),
+the power virus's activity and power on the final netlists, the memory
+BIST on the final netlists with its failing cases, and the integration
+notes ([doc/integration.rst](doc/integration.rst)). The partition is
+signed off. The top's channels are 26.46 um and its outline meets both
+area and aspect goals. Every top port has its buffer, the link ports' in
+rows in the side margins.
 
 Open:
 
-- The outline's aspect goal names figures (`width_um`, `height_um`) that
-  the sign-off does not measure, so the top's sign-off reads SIGNOFF OPEN
-  on that one item (pending row `rtr_top:goals:outline_aspect`). The
-  outline's aspect is 1.406, within 1.35 to 1.45. Goals of the project's
-  own that define those names from the measured figures do not help,
-  since a formula reads only measured figures
-  ([runs/outline_aspect.rst](runs/outline_aspect.rst)).
-- The margins are small: the partition's setup +0.043 ns (`sw_in_data[9]`
-  into the transmitter's output register, which the last round's repair
-  met at +0.104 ns and its route moved down), the top's and flat setup
-  +0.080 ns (the allocator's one-cycle decision), the top's hold
-  +0.076 ns and flat hold +0.043 ns (`inj_data` into the local port).
-  The insertion through the hierarchy is 4.836 ns against 5.1 ns, since
-  the allocator's root is 1.0 ns after the partitions' registers. By hand,
-  the partition's last round at a 0.2 ns setup margin on release 1.6's
-  first round finished at +0.058 ns in the flow's figures, against
-  +0.010 ns at the stage's 0.1 ns; the flow on this commit keeps 0.1 ns
-  ([runs/eco_repair.rst](runs/eco_repair.rst), The partition's last round:
-  setup margin).
+- The top's setup misses by 0.754 ns at the slow corner in `func` and
+  `mbist` (233 endpoints, all in the allocator's one-cycle decision, from
+  the partitions' switch requests and from the allocator's own registers
+  such as `single_q` and `seen_q`), and flat timing misses by the same.
+  The round-robin and reservation repairs lengthened that decision: the
+  top placed at -0.251 ns against about +0.3 ns in releases 1.0 to 1.6.
+  The top's repair after routing keeps one round (-0.833 to -0.754 ns),
+  because each later round stopped on the routes that the first round's
+  eco route leaves (RSZ-0074 with ODB-0372 or ODB-0373, and GRT-0116). A
+  change of `flow/eco.tcl` would run the partition's two eco rounds again
+  (215 minutes) and was not made in this release. Pending rows
+  `rtr_top:slack:setup/func/slow_1p08V_125C`, its `mbist` twin and
+  `flat_timing`.
+- The top's port skew is 0.522 ns against 0.5 ns: the configuration
+  register `timeout[11]` is reached at 3.146 ns against the port
+  registers' mean of 3.668 ns (release 1.6: 0.356 ns). Pending rows
+  `rtr_top:clocks:port_skew/func/slow_1p08V_125C/clk` and its `mbist`
+  twin; not yet attempted.
 - The partition's last repair round times the link inputs at 3.4 ns, but
   its sign-off and views keep the plan's 3.1 ns, so only flat timing
   checks the link inputs against their real arrival through the top
-  (3.19 ns in release 1.5, [runs/link_input_budget.rst](runs/link_input_budget.rst)).
-  The rounds before it, the tree and the placement still see 3.1 ns.
+  ([runs/link_input_budget.rst](runs/link_input_budget.rst)).
 - Each partition view is written for one clock-pin transition (0.16 ns at
   the slow corner), while the inner partitions' pins see about 0.09 ns, so
-  the top's sign-off reads their boundary paths apart from flat timing,
-  which reads each pin's own transition and the top's wire into the pin
-  ([runs/clock_balance.rst](runs/clock_balance.rst)); on `rx2_valid` the
-  two differ by 0.069 ns in release 1.5
-  ([runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst)).
-- The route after each eco round routes every net again along the kept
-  guides, and moved the top's allocator paths by 0.035 to 0.128 ns below
-  the repair's figure in four runs of the same round; the top's last
-  round therefore repairs to 0.3 ns, where its repair met RSZ-0074 on
-  three nets in release 1.6 (eight in release 1.5) and went on without
-  them. The stage stops at more than ten such nets (`FLW-0104`), so
-  another build whose repair meets more of them stops there
-  ([runs/eco_repair.rst](runs/eco_repair.rst), The top's last round:
-  setup margin).
+  the top's sign-off reads their boundary paths apart from flat timing
+  ([runs/clock_balance.rst](runs/clock_balance.rst)).
+- Mutant survivors without a better test: the top's 2 (the reservation
+  arbiter of output 3 class 0 taking input 2 as always last), 21 (the APB
+  side's echo of the core reset inverted), 23, 93, 95 and 103, and the
+  partition's 3, 12, 17, 20, 102 and 107 ([runs/mutants.rst](runs/mutants.rst)).
+- The `starve` run fails at `NUM_VC` = 4 (it needs about 32,500 cycles
+  against its watchdog of 30,000, and its last part fills a class with the
+  packets of one VC, which holds only at `NUM_VC` = 2); the default build
+  is `NUM_VC` = 2 ([runs/allocator_fairness.rst](runs/allocator_fairness.rst)).
 
 ## Building
 
@@ -242,7 +236,7 @@ inputs changes. `build/` holds every output and is never committed.
 | `make check-grid` | every supply net in one piece from its taps to every cell, SRAM and partition |
 | `make scan-sim reset-sim mbist-sim` | scan shift, four-state reset and memory BIST simulations of the final netlists |
 | `make flat-timing clock-tree clock-slew` | both levels together in OpenSTA, every mode and corner |
-| `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; about six hours from an empty build on 8 threads, by the stage times of releases 1.5 and 1.6 |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; about seven hours from an empty build on 8 threads, by the stage times of release 1.7 (the partition's two eco rounds take 215 minutes) |
 | `make check` | holds the placed partition to the floorplan and scan targets, and the top's channels to 30 um |
 | `make pictures` | PNG pictures of both placed levels |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
