@@ -420,3 +420,14 @@ The turning-back packets of class 1 on links 0 and 2, left out of the
 reference model's class. The partition's survivors are now 3, 12, 17 and 20
 over all modules and 102 and 107 in control logic. Not checked: other seeds of the draw, and a test
 for mutant 17.
+
+Release 1.7
+-----------
+
+The top's draw in release 1.7 (``make signoff`` at b401c45, the RTL with
+the allocator's reservation repairs) caught 27 of 30 mutants and 17 of 20
+in control logic. Its survivors are 2 (the reservation arbiter of output 3
+class 0, as above), 21 (``rtr_sync`` stage 2 of the APB side's echo of the
+core reset inverted, the same signal as survivor 22 of the earlier draws),
+23, 93, 95 and 103. The partition's are 3, 12, 17, 20, 102 and 107. No
+new test was written for them in this release.
