@@ -1490,8 +1490,12 @@ netlist.
      - The bounds of Allocation from the pin times: two-flit packets from
        every input to one output at its credit limit, with the local port
        starting first and later, 16-flit against one-flit packets, and two
-       VCs of every link to the ejection port. Then class-1 packets must go
-       straight through past a local head that waits for class-0 room.
+       VCs of every link to the ejection port. The same two-flit traffic
+       again after one output's neighbor withholds its credits, with the
+       local port starting at each cycle of one round, and one-flit
+       packets of one class, one input to each output, which must move at
+       least 0.999 flit a cycle. Then class-1 packets must go straight
+       through past a local head that waits for class-0 room.
 
 Protocol models
 ~~~~~~~~~~~~~~~

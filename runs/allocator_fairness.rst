@@ -170,3 +170,10 @@ Both parts pass at ``NUM_VC`` = 2 on both RTLs of the mend. On 0cd29d4,
 ``fairness``, ``workload``, ``inject``, ``starve``, ``transit``, ``onevc``
 and ``random`` (seeds 1 and 2) passed at ``NUM_VC`` = 2, and the same
 without ``starve`` and ``onevc`` at ``NUM_VC`` = 4.
+
+With the local port's packets starting 41, 49, 57, 65 or 73 cycles after
+the links', so that its head joins after the links have started taking
+turns, links 1 to 3 each waited through five grants to others (order
+``0123 0 4 0...``) on cdb850e and on 23954fc alike, one more than the
+specification allows. The new part's starts keep clear of it, and the
+earlier parts do not reach it. It was not investigated further.

@@ -211,6 +211,11 @@ Open:
   arbiter of output 3 class 0 taking input 2 as always last), 21 (the APB
   side's echo of the core reset inverted), 23, 93, 95 and 103, and the
   partition's 3, 12, 17, 20, 102 and 107 ([runs/mutants.rst](runs/mutants.rst)).
+- With the local port's first packet 41 to 73 cycles after the links'
+  (starts 41, 49, 57, 65 and 73 tried), links 1 to 3 each waited through
+  five grants to others at link 2, one more than the specification's four,
+  on the RTL before and after the last allocator repair. Not investigated,
+  and no bench case holds it.
 - The `starve` run fails at `NUM_VC` = 4 (it needs about 32,500 cycles
   against its watchdog of 30,000, and its last part fills a class with the
   packets of one VC, which holds only at `NUM_VC` = 2); the default build
