@@ -273,6 +273,7 @@ TOP_ECO_SETTINGS := rounds=$(TOP_ECO_ROUNDS) sequence=$(TOP_ECO_SEQUENCE) margin
 
 eco-top: route-top
 	$(call stage,$(TOP)/eco.stamp,$(TOP)/7_route.odb $(PORT_ROUTED_VIEWS) flow/eco.tcl $(CONFIG) $(TOP_SDC),$(TOP_ECO_SETTINGS),\
+	  rm -f $(TOP)/logs/eco_*.log $(TOP)/logs/eco_*.time; \
 	  for round in $$(seq $(TOP_ECO_ROUNDS)); do \
 	    RTR_LEVEL=rtr_top RTR_ROUND=$$round RTR_ROUNDS=$(TOP_ECO_ROUNDS) RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" \
 	    RTR_ECO_SEQUENCE="$(TOP_ECO_SEQUENCE)" RTR_ECO_SETUP_MARGIN="$(TOP_ECO_SETUP_MARGIN)" RTR_ECO_PASSES="$(TOP_ECO_PASSES)" \
