@@ -125,7 +125,8 @@ partition's sign-off. The top's one round and finishing::
 
 The stage's log of this run also printed the lines of the second round's
 log of the build at 0dedf3a, which the same build folder still held
-(``logs/eco_2.log``); the release ran one round.
+(``logs/eco_2.log``); the release ran one round. Since ef55b7b the stage
+clears the round logs before it runs.
 
 Sign-off
 --------
