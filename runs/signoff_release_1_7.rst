@@ -4,8 +4,9 @@ Release 1.7: make signoff
 Release 1.7 is the new layout of both levels with the top's floorplan of
 26.46 um channels and the RTL repairs of the allocator and the local port.
 It is ``make signoff`` at b401c45 on a clean clone beside the checkout,
-with 8 threads for OpenROAD and ``signoff run -j 6 --record``. The
-partition is signed off. The top misses setup by 0.754 ns in the
+with 8 threads for OpenROAD and ``signoff run -j 6 --record``, from 18:45
+to 20:22 (97 minutes). It ended with ``signoff: 2 steps failed``, the
+top's sign-off and ``make flat-timing``. The partition is signed off. The top misses setup by 0.754 ns in the
 allocator and port skew by 0.022 ns, and every other check of its
 sign-off passes.
 
@@ -199,8 +200,8 @@ Project checks
      - partition 2.53 / 2.45 mV (VDD / VSS) at 80.1 mW; top 8.78 /
        9.82 mV at 359.7 mW
    * - ``make virus-report``
-     - had not finished when this record was written (release 1.6:
-       397.70 mW)
+     - PASS: 403.50 mW (partitions 84.2 to 84.7 mW, the top's own cells
+       65.5 mW), 336.2 mA a rail
 
 Against release 1.6
 -------------------

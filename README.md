@@ -57,9 +57,8 @@ grew with the repairs, so the top placed at -0.251 ns where releases 1.0 to
 1.6 placed at about +0.3 ns, and the top's repair after routing keeps one
 round, because each later round stopped on the routes that the first
 round leaves. `make flat-timing` misses setup by the same 0.754 ns, and
-every other project check that finished passes (`make virus-report` had
-not finished when these figures were taken). The misses stand in
-`signoff/pending`.
+every other project check passes; `make signoff` ended with these two
+failed steps. The misses stand in `signoff/pending`.
 
 The bench of this release run is that of b401c45. The two parts that the
 `fairness` run gained after it (d1ede33: the local port at an output short
@@ -132,7 +131,7 @@ figures extracted parasitics.
 | routed slack, top | 0 | **setup -0.754 ns** (233 of 7,976 endpoints, 126.5 ns in all, the allocator), hold +0.055 ns (flow -0.754 ns, +0.055 ns) | top sign-off |
 | port skew, top | 0.5 ns from the mean arrival | **0.522 ns** at the slow corner (`timeout[11]` at 3.146 ns, mean 3.668 ns) | top sign-off |
 | flat timing, both levels | 0 | **setup -0.754 ns** at slow in func and mbist (the top's allocator), shift +6.201 ns; hold +0.021 ns at fast in every mode | `make flat-timing` |
-| power | 505.9 mW budget (1.25 times the power virus) | 412.42 mW (partitions 86.27 mW each, alone); `make virus-report` not finished (release 1.6: 397.70 mW) | top sign-off; `make virus-report` |
+| power | 505.9 mW budget (1.25 times the power virus) | 412.42 mW (partitions 86.27 mW each, alone); power virus 403.50 mW | top sign-off; `make virus-report` |
 | static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.87 mV (VDD), 2.90 mV (VSS); top 9.32 mV (VDD), 10.5 mV (VSS) | both sign-off runs |
 | partition sign-off | SIGNOFF PASS | **PASS** (29 pass) | partition sign-off |
 | top sign-off | SIGNOFF PASS | **FAIL** (27 pass; failed: slack and clocks on the two misses above, and goals on the pending row of the outline's aspect, which passes and was removed since) | top sign-off |
@@ -152,7 +151,7 @@ The project's own checks on the final databases and netlists
 | `make check-grid` | PASS at both levels |
 | `make check` | PASS: both channels 26.46 um |
 | `make views` | PASS: both levels' views in `build/views`, each GDS read with 0 errors |
-| `make virus-report` | had not finished when these figures were taken (release 1.6: 397.70 mW) |
+| `make virus-report` | PASS: 403.50 mW on the final netlists (partitions 84.2 to 84.7 mW, the top's own cells 65.5 mW), 336.2 mA a rail |
 | `make ir-virus` | not run on release 1.7; release 1.6 at 1.25 times the power virus (497.1 mW): partition 3.51 / 3.52 mV, top 9.79 / 10.33 mV (VDD / VSS), limit 15 mV ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
