@@ -246,10 +246,14 @@ Against release 1.6
      - 7.92 / 8.32 mV
      - 9.32 / 10.5 mV
 
-Not run
--------
+After the release run
+---------------------
 
-``make ir-virus`` was not run on this build. The two parts that
+``make ir-virus`` ran after the release run on the same build: at 1.25
+times the power virus (504.4 mW) the partition read 3.43 mV (VDD) and
+3.51 mV (VSS), the top 11.6 mV and 13.1 mV, against 15 mV; release 1.6 read
+9.79 and 10.33 mV in the top (maps ``rtr_port_ir_1p25_virus_release_1_7.png``
+and ``rtr_top_ir_1p25_virus_release_1_7.png``). The two parts that
 ``fairness`` gained in d1ede33 were not in this run's bench; they were run
 at ``NUM_VC`` = 2 and 4 on the RTL of this release outside it
 (``allocator_fairness.rst``).

@@ -132,7 +132,7 @@ figures extracted parasitics.
 | port skew, top | 0.5 ns from the mean arrival | **0.522 ns** at the slow corner (`timeout[11]` at 3.146 ns, mean 3.668 ns) | top sign-off |
 | flat timing, both levels | 0 | **setup -0.754 ns** at slow in func and mbist (the top's allocator), shift +6.201 ns; hold +0.021 ns at fast in every mode | `make flat-timing` |
 | power | 505.9 mW budget (1.25 times the power virus) | 412.42 mW (partitions 86.27 mW each, alone); power virus 403.50 mW | top sign-off; `make virus-report` |
-| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.87 mV (VDD), 2.90 mV (VSS); top 9.32 mV (VDD), 10.5 mV (VSS) | both sign-off runs |
+| static drop | partition 0.6% (7.2 mV), top 1.0% (12 mV) | partition 2.87 mV (VDD), 2.90 mV (VSS); top 9.32 mV (VDD), 10.5 mV (VSS); at 1.25 times the power virus: partition 3.43 / 3.51 mV, top 11.6 / 13.1 mV (VDD / VSS, `make ir-virus`) | both sign-off runs |
 | partition sign-off | SIGNOFF PASS | **PASS** (29 pass) | partition sign-off |
 | top sign-off | SIGNOFF PASS | **FAIL** (27 pass; failed: slack and clocks on the two misses above, and goals on the pending row of the outline's aspect, which passes and was removed since) | top sign-off |
 
@@ -152,7 +152,7 @@ The project's own checks on the final databases and netlists
 | `make check` | PASS: both channels 26.46 um |
 | `make views` | PASS: both levels' views in `build/views`, each GDS read with 0 errors |
 | `make virus-report` | PASS: 403.50 mW on the final netlists (partitions 84.2 to 84.7 mW, the top's own cells 65.5 mW), 336.2 mA a rail |
-| `make ir-virus` | not run on release 1.7; release 1.6 at 1.25 times the power virus (497.1 mW): partition 3.51 / 3.52 mV, top 9.79 / 10.33 mV (VDD / VSS), limit 15 mV ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
+| `make ir-virus` | run after `make signoff` on the same build: release 1.7 at 1.25 times the power virus (504.4 mW): partition 3.43 / 3.51 mV, top 11.6 / 13.1 mV (VDD / VSS), limit 15 mV (maps: [partition](runs/rtr_port_ir_1p25_virus_release_1_7.png), [top](runs/rtr_top_ir_1p25_virus_release_1_7.png)); release 1.6 9.79 / 10.33 mV ([runs/rtr_top_ir.rst](runs/rtr_top_ir.rst)) |
 
 Runs and their records are listed in [runs/index.rst](runs/index.rst).
 
