@@ -340,7 +340,9 @@ local head waits two cycles, and when its round-robin turn comes it holds
 new link heads off that output until it is granted. Its turn comes when no
 link input between the last input granted there and the local port, in
 round-robin order, has a head waiting for that output, whatever its room.
-The hold keeps off link heads of the local head's class even while that
+A link head granted there in the cycle in which the turn comes moves the
+round-robin past the local port, so the turn is then judged again from
+that grant. The hold keeps off link heads of the local head's class even while that
 class has too little room for it, but link heads of the other class only
 while the local head has room for its whole packet. A class-1 head held for
 class-0 room could otherwise close the class-1 cycle of its ring.

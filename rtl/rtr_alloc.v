@@ -86,6 +86,7 @@ module rtr_alloc #(
   reg  [4:0]          recent_q;
   reg  [4:0]          older_q;
   reg  [4:0]          inject_granted_q;
+  reg  [4:0]          link_head_q;
   reg  [CLAIMS-1:0]   inject_hold_q;
 
   // state after the last grant
@@ -410,7 +411,9 @@ module rtr_alloc #(
     end
   endgenerate
 
-  assign inject_keep = inject_wants & ~inject_granted_q & (inject_turn | inject_holding);
+  // A hold set in the decision that granted a link head there is judged again, because that grant
+  // moved the round-robin past the local port's turn.
+  assign inject_keep = inject_wants & ~inject_granted_q & (inject_turn | (inject_holding & ~link_head_q));
 
   // output stage: one input per output
   wire [5*5-1:0] out_pick;
@@ -687,6 +690,7 @@ module rtr_alloc #(
       recent_q <= 5'd0;
       older_q <= 5'd0;
       inject_granted_q <= 5'd0;
+      link_head_q <= 5'd0;
       inject_hold_q <= {CLAIMS{1'b0}};
       held_q <= 5'd0;
       active_q <= {LANES{1'b0}};
@@ -721,6 +725,7 @@ module rtr_alloc #(
       older_q <= recent_q;
       recent_q <= out_won & ~{out_pick[24], out_pick[19], out_pick[14], out_pick[9], out_pick[4]};
       inject_granted_q <= {out_pick[24], out_pick[19], out_pick[14], out_pick[9], out_pick[4]};
+      link_head_q <= out_won & out_head & ~{out_pick[24], out_pick[19], out_pick[14], out_pick[9], out_pick[4]};
       inject_hold_q <= inject_hold_next;
 
       held_q <= (out_won & ~out_tail) | (~out_won & held_q);

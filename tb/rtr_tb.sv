@@ -2924,6 +2924,68 @@ module rtr_tb;
              peak_start, peak_order);
   endtask
 
+  // The local port joins while the links already take turns at link 2. Its packets are queued at each cycle
+  // of one round of the links' two-flit turns from 40 cycles after the first link head reaches its pins, and
+  // at 104 cycles.
+  task automatic fairness_late_local();
+    int ids [$];
+    int starts [$];
+    int worst [5];
+    int most [5];
+    int peak;
+    int peak_start;
+    string peak_order;
+    for (int start = 40; start < 48; start++)
+      starts.push_back(start);
+    starts.push_back(104);
+    for (int s = 0; s <= 4; s++)
+      most[s] = 0;
+    peak = -1;
+    peak_start = starts[0];
+    peak_order = "";
+    foreach (starts[n]) begin
+      int locals [$];
+      ids.delete();
+      locals.delete();
+      for (int i = 0; i < 40; i++)
+        for (int k = 0; k < 4; k++) begin
+          ids.push_back(new_packet(k, 0, 1, 2, 2, 0));
+          pkts[ids[ids.size() - 1]].fixed_vc = 0;
+        end
+      for (int i = 0; i < 40; i++)
+        locals.push_back(new_packet(LOCAL, 0, 1, 2, 2, 0));
+      foreach (ids[i])
+        queue(ids[i]);
+
+      while (t_pin_in[ids[0]] == 0 || cycle < t_pin_in[ids[0]] + starts[n])
+        tick();
+      foreach (locals[i])
+        queue(locals[i]);
+
+      foreach (locals[i])
+        ids.push_back(locals[i]);
+      wait_quiet("fairness at link 2, local port late");
+      departure_order(ids);
+      input_turns(ids, worst);
+      for (int s = 0; s <= 4; s++) begin
+        if (worst[s] > 4)
+          fail($sformatf("fairness at link 2, local port %0d cycles after the first link head: input %0d waited with a head through %0d grants to others",
+                         starts[n], s, worst[s]));
+        if (worst[s] > most[s])
+          most[s] = worst[s];
+        if (worst[s] > peak) begin
+          peak = worst[s];
+          peak_start = starts[n];
+          peak_order = order_text(ids, 0, 80);
+        end
+      end
+    end
+    $display("fairness at link 2, local port %0d to %0d and %0d cycles after the first link head: most grants to others while a head waits, by input: %0d %0d %0d %0d %0d",
+             starts[0], starts[starts.size() - 2], starts[starts.size() - 1], most[0], most[1], most[2], most[3], most[4]);
+    $display("fairness at link 2, local port late: inputs in the order they left link 2, local port %0d cycles after the first link head:%s",
+             peak_start, peak_order);
+  endtask
+
   // The neighbors on links 0, 2 and 3 withhold their credits for 60 cycles first, so that each class runs out of
   // room once. The bound is 0.999 rather than 0.99, because one lost cycle in a hundred must fail.
   task automatic fairness_one_flit_rate();
@@ -2987,8 +3049,9 @@ module rtr_tb;
       check_input_turns(what, ids);
     end
 
-    // link 2 short of room, and one-flit packets in one class
+    // link 2 short of room, the local port joining late, and one-flit packets in one class
     fairness_short_room();
+    fairness_late_local();
     fairness_one_flit_rate();
 
     // 16-flit packets from links 0, 1 and 2 against one-flit packets from link 3 and the local port, out of
