@@ -231,6 +231,67 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Registers on the top's port paths must be clocked within 0.5 ns of the registers' mean arrival, and
+# the allocator's late root already puts the others about 0.25 ns before that mean. A port register that the
+# builder leaves early among the other registers (timeout[11] in release 1.7, 0.52 ns before the mean
+# once routed) gets buffers ahead of its clock pin, one at a time, until it is within port_early_limit
+# of the mean of the registers off the allocator's root (six at most).
+set port_early_limit 0.1
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk pclk}} {
+    lappend data_inputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+set clk_pins [dict create]
+foreach pin [get_pins -quiet [all_registers -clock_pins -clock clk]] {
+  dict set clk_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+}
+set clk_mean [mean [concat [top_latencies ungated] [top_latencies gated]]]
+set delayed 0
+set port_register_count 0
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  if {![dict exists $clk_pins $name] || [$inst getMaster] eq $port_master || [dict exists $alloc_registers $name]} {
+    continue
+  }
+  incr port_register_count
+  set clock_pin [dict get $clk_pins $name]
+  set clock_iterm [$inst findITerm CLK]
+  set early [expr {$clk_mean - [get_property $clock_pin arrival_max_rise]}]
+  set added 0
+  while {$early > $port_early_limit && $added < 6} {
+    set leaf_net [$clock_iterm getNet]
+    lassign [$inst getLocation] x y
+    $clock_iterm disconnect
+    set delay_net [add_buffer clock_port_$delayed sg13g2_buf_1 $leaf_net [um $x] [um $y]]
+    $clock_iterm connect $delay_net
+    estimate_parasitics -placement
+    set next_early [expr {$clk_mean - [get_property $clock_pin arrival_max_rise]}]
+    puts [format "port register %s: %.3f ns before the mean, %.3f ns with a buffer" $name $early $next_early]
+    set early $next_early
+    incr delayed
+    incr added
+  }
+}
+puts "port registers: $port_register_count on clk, $delayed clock buffers ahead of early ones"
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
 # port budgets now follow the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $sdc_files

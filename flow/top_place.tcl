@@ -284,8 +284,13 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
-  # the allocator's output registers take the names of the nets that they drive
-  foreach pattern {u_alloc.* gnt_valid* chg_* grant_* inject_hold_q* u_inject.grant* u_eject.charge_valid*} {
+  # the allocator's output registers take the names of the nets that they drive, and so do the
+  # registers that it reads; a register that resets to one drives its net through an inverter, since
+  # the kit has no set flip-flop, so the nets below miss it and it is taken by name (in release 1.7
+  # three of the ejection room's five registers and two of its five less one were left free, landed
+  # 800 um east of the allocator, and the decision crossed that distance twice)
+  foreach pattern {u_alloc.* gnt_valid* chg_* grant_* inject_hold_q* u_inject.grant* u_eject.charge_valid*
+                   eject_room* flits* inject_req_* u_inject.desc_count_q*} {
     if {[string match $pattern [$inst getName]]} {
       lappend held $inst
     }
