@@ -258,21 +258,17 @@ route-top: grt-top
 	  $(OPENROAD) flow/top_route.tcl > $(TOP)/logs/route.log 2>&1)
 	@grep "^detailed route:" $(TOP)/logs/route.log
 
-# The top's repair takes one round. Its later rounds stopped in each of three builds on the routes
-# that the first round's eco route leaves: RSZ-0074 on a net whose global route misses a pin, then a
-# move on that net once it was kept from the repair (ODB-0372 in the third round at cdb850e, ODB-0373
-# in the second at ccdef60), and, with sizing and pin swaps alone, the incremental global route over
-# nets whose guides no longer cover their pins (GRT-0304, then GRT-0116, second round at 0dedf3a). The
-# setup repair's moves, margin and passes are one value, or one for each round; empty takes the
-# stage's defaults.
-TOP_ECO_ROUNDS := 1
+# The top's repair takes three rounds, and each round after the first routes every net globally before
+# its repair (flow/top_eco.tcl). The setup repair's moves, margin and passes are one value, or one for
+# each round; empty takes the stage's defaults.
+TOP_ECO_ROUNDS := 3
 TOP_ECO_SEQUENCE := sizeup,swap,buffer
 TOP_ECO_SETUP_MARGIN := 0.1
 TOP_ECO_PASSES :=
 TOP_ECO_SETTINGS := rounds=$(TOP_ECO_ROUNDS) sequence=$(TOP_ECO_SEQUENCE) margin=$(TOP_ECO_SETUP_MARGIN) passes=$(TOP_ECO_PASSES)
 
 eco-top: route-top
-	$(call stage,$(TOP)/eco.stamp,$(TOP)/7_route.odb $(PORT_ROUTED_VIEWS) flow/eco.tcl $(CONFIG) $(TOP_SDC),$(TOP_ECO_SETTINGS),\
+	$(call stage,$(TOP)/eco.stamp,$(TOP)/7_route.odb $(PORT_ROUTED_VIEWS) flow/eco.tcl flow/top_eco.tcl $(CONFIG) $(TOP_SDC),$(TOP_ECO_SETTINGS),\
 	  rm -f $(TOP)/logs/eco_*.log $(TOP)/logs/eco_*.time; \
 	  for round in $$(seq $(TOP_ECO_ROUNDS)); do \
 	    RTR_LEVEL=rtr_top RTR_ROUND=$$round RTR_ROUNDS=$(TOP_ECO_ROUNDS) RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" \

@@ -138,6 +138,9 @@ puts [format "$tag extracted: WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns at fast
 if {$level eq "rtr_port"} {
   set corridor_cover [cover_corridor]
 }
+if {$level eq "rtr_top"} {
+  source [file dirname [info script]]/top_eco.tcl
+}
 global_route -start_incremental
 
 # repair on the extracted parasitics
