@@ -352,3 +352,69 @@ about a quarter of the top's miss, and would take it from the register's
 input path, so the request registers were left on their branch of the
 partition's tree. The paths were read with OpenSTA on the partition's
 final database; no run was made with an earlier clock.
+
+After release 1.7
+-----------------
+
+Release 1.7 placed the top at -0.251 ns. Read on that placement, three
+of the ejection room's five registers (``eject_room[0]``, ``[2]`` and
+``[4]``) and two of its five less one stood free at x = 2,720 to 2,810 um,
+about 800 um east of the allocator's held registers, and the decision
+crossed that distance twice. The placement holds the allocator's
+registers by the names of the nets that they drive, and a register that
+resets to one drives its net through an inverter, since the kit has no
+set flip-flop, so the name missed it. ``flow/top_place.tcl`` now holds the
+registers that the allocator reads by their own names too (the ejection
+room, the flit counts and the local port's request and descriptor count).
+
+Each trial below is a scratch build of the top from synthesis on this
+build's placed partition abstract (identical in its figures to that of
+cdb850e), placed on 4 threads as the flow pins it:
+
+.. list-table:: Top placement, slow corner, ideal clocks with the allocator's pins 1.0 ns late
+   :header-rows: 1
+
+   * - RTL and flow
+     - before the placement's repair
+     - placed
+   * - release 1.7 (b401c45)
+     - not read
+     - -0.251 ns
+   * - b401c45's RTL, registers held by name
+     - -0.809 ns
+     - +0.194 ns
+   * - the late-local-head mend, registers held by name
+     - -0.726 ns
+     - +0.235 ns
+   * - the same, and the requests' room registered with the grant
+     - -0.948 ns
+     - -0.162 ns
+   * - the same, and the reservations in force registered with the grant
+     - -1.152 ns
+     - -0.130 ns
+
+Registering the room chose between the room with and without the last
+one-flit charge as the grant was registered, which took ``single_q`` off
+the start of the loop but put a multiplexer on every decision's end; the
+reservations in force moved the holder's check behind the output stage's
+result. Both are exact (``allocator_fairness.rst``, A late local head),
+but the loop is the same length either way, and at placement the worst
+paths moved to the new registers' inputs (``slot_fast`` and
+``claim_kept``), from ``slot_fast`` through the lanes and both arbiters,
+with cells spread from x = 1,400 to 2,360 um. On b401c45's RTL with the
+registers held by name the worst path starts at the charge's VC register
+(``hit``) and runs 37 cells, 14 of them buffers, back and forth between
+x = 1,340 and 2,380 um. Neither registered variant was kept.
+
+The top's repair after routing had kept one round in release 1.7, because
+its second and third rounds stopped on the routes that the first round's
+eco route leaves. In the build that became release 1.3 the first round
+took the top from -0.463 to -0.252 ns (extracted) and the second to
+-0.010 ns (final). The round's repair builds its buffer
+trees from the global routes, which it restores from the guides of the
+last round's incremental route, and those guides missed pins of nets that
+the last repair had changed (GRT-0304, then RSZ-0074). Each round after the
+first now routes every net globally before its repair
+(``flow/top_eco.tcl``, sourced by ``flow/eco.tcl`` at the top alone, so
+the partition's rounds are unchanged), and the top takes three rounds
+again.
