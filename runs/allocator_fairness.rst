@@ -176,4 +176,89 @@ the links', so that its head joins after the links have started taking
 turns, links 1 to 3 each waited through five grants to others (order
 ``0123 0 4 0...``) on cdb850e and on 23954fc alike, one more than the
 specification allows. The new part's starts keep clear of it, and the
-earlier parts do not reach it. It was not investigated further.
+earlier parts do not reach it.
+
+A late local head
+-----------------
+
+The local head's hold is registered from its turn and acts from the next
+decision. When the turn came in a cycle in which the local head still sat
+in its two cycles after a link packet, that decision granted a link head
+(link 0 after link 3), and the hold then stayed through ``inject_holding``
+although the grant had moved the round-robin past the local port. Links
+1 to 3, each with a head waiting, were held off for two more cycles, then
+the local port and link 0 went again before link 1, so link 1 waited
+through five grants to others (2, 3, 0, local, 0).
+
+The allocator now registers, for each output, whether the decision granted
+a link head there (``link_head_q``). A hold set in that decision is kept
+only while the turn still holds, so the round-robin goes on from the link
+that was granted (order 3, 0, 1, 2, 3, local).
+
+The ``fairness`` run gains a part for this case: two-flit class-0 packets
+from links 0 to 3 out of link 2 at its credit limit, and the local port's
+packets queued 40 to 47 and 104 cycles after the first link head reaches
+its pins. A sweep of every start from 1 to 111 cycles on b401c45 failed at
+each multiple of 8 (the local head reaching the pins one cycle later, as
+in the starts of 41 to 73 above) at both ``NUM_VC``, so starts 40 and 104
+reach the fault.
+
+.. list-table:: Most grants to others while a head waits, inputs 0 to 4, late local head
+   :header-rows: 1
+
+   * - RTL
+     - ``NUM_VC`` = 2
+     - ``NUM_VC`` = 4
+   * - b401c45
+     - 4 5 5 5 4, fails at starts 40 and 104 (order ``0123... 0 4 0 1234``)
+     - 4 5 5 5 4, fails at starts 40 and 104
+   * - the mend
+     - 4 4 4 4 4
+     - 4 4 4 4 4
+
+On the mend every earlier part of ``fairness`` prints what it printed
+before at both ``NUM_VC`` (one-flit rate 1.0000 on the four outputs, mixed
+lengths 4 4 4 3 0, ejection port 3 3 3 3 0 with no VC granted twice
+running), and seeds 2 and 3 pass too. The run grows from 18,275 to 24,283
+cycles at ``NUM_VC`` = 2 (18,542 to 24,553 at 4), within its watchdog of
+30,000. These runs are Verilator builds of the bench outside ``signoff``.
+``signoff run signoff/rtr_top.toml --only bench`` on the mend passed 16 of
+16 items with 0.9997 flit a cycle on each port.
+
+Every bench run at ``NUM_VC`` = 4, on b401c45 and on the mend with this
+run's bench (the same Verilator builds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - b401c45
+     - the mend
+   * - ``workload``, ``transit``, ``random`` (seeds 1 and 2), ``onevc``,
+       ``linkinit``, ``resets``, ``regs``, ``inject``
+     - pass
+     - pass
+   * - ``fairness``
+     - fails (6 errors, the late local head)
+     - pass
+   * - ``errors``
+     - fails: port 0 class 0 sent 93 of 94 one-flit packets with credits
+       held (packet credit audit)
+     - the same
+   * - ``starve``
+     - fails: watchdog at cycle 30,001
+     - the same
+
+The ``errors`` and ``starve`` failures at ``NUM_VC`` = 4 are the same on
+both RTLs; the default build is ``NUM_VC`` = 2.
+
+For timing, a variant of the mend registered two parts of the decision
+one cycle ahead: the requests' room, chosen with the one-flit charge as the
+grant is registered, and the reservations in force. A co-simulation of its
+allocator against the mend's (Verilator, random inputs and resets,
+outputs compared each cycle, scratch files outside the repository) found no
+differing output over 300,000 cycles at each ``NUM_VC`` with seeds 1 to 3,
+and found one within 15 cycles once the holder's check was removed from the
+variant. The variant, and the room part alone, placed the top worse than
+the mend (``rtr_top_allocator_loop.rst``, After release 1.7), so neither
+was kept.
