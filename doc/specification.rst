@@ -330,9 +330,12 @@ room, that output reserves the class for it: no other head is granted on
 that output and class until a head of that class is granted there. While
 an output and class have a head that lacked room or was held off by a
 reservation, the next reservation there goes round-robin among all the
-heads that wait for them, whatever their own room. After a reserved head
-is granted, the output's round-robin goes on after that input. The
-ejection output has one such reservation.
+heads that wait for them, whatever their own room. The reservation passes
+to the next of them in the cycle in which its head is granted, chosen
+among the heads that wait there in that cycle, so no decision on that
+output and class runs without one. After a reserved head is granted, the
+output's round-robin goes on after that input. The ejection output has one
+such reservation.
 
 A head from the local port reaches the crossbar two cycles sooner than a
 head from a link. So on an output that a link packet has just released, a

@@ -100,6 +100,9 @@ module rtr_alloc #(
   reg  [CLAIMS-1:0]   claim_valid_q;
   reg  [CLAIMS-1:0]   claim_fresh_q;
   reg  [CLAIMS*LANES-1:0] claim_holder_q;
+  reg  [CLAIMS-1:0]   claim_granted_q;
+  reg  [CLAIMS-1:0]   next_claim_valid_q;
+  reg  [CLAIMS*LANES-1:0] next_claim_holder_q;
   reg  [LANES-1:0]    hungry_q;
   reg  [LANES-1:0]    hungry_blocked_q;
   reg  [LANES*4-1:0]  hungry_slot_q;
@@ -132,26 +135,32 @@ module rtr_alloc #(
   assign charged[4] = |charge_amount_q[4*5 +: 5];
 
   // VC choice and claims, updated with the grant register. A claim made at the last edge outlives the
-  // charge made there, because that grant was decided before the claim took effect, but no claim
-  // outlives a grant of its own holder: a holder granted at the edge that made its claim has left, and
-  // the claim would block the output for a cycle. All of this is read from registers.
-  reg  [4*NUM_VC-1:0] last_out_vc_now;
-  reg  [CLAIMS-1:0]   claim_valid_now;
-  reg  [CLAIMS-1:0]   claim_holder_seen;
-  reg                 class_charged;
-  integer             view_index;
+  // charge made there, because that grant was decided before the claim took effect. A holder granted
+  // at the last edge hands its claim to the next holder chosen in that decision, or the claim ends:
+  // a holder granted at the edge that made its claim has left, and the claim would block the output
+  // for a cycle. All of this is read from registers, the holder's grant too, so that the requests
+  // wait for no decode of the grant register.
+  reg  [4*NUM_VC-1:0]     last_out_vc_now;
+  reg  [CLAIMS-1:0]       claim_valid_now;
+  reg  [CLAIMS*LANES-1:0] claim_holder_now;
+  reg                     class_charged;
+  integer                 view_index;
 
   always @* begin
-    for (view_index = 0; view_index < CLAIMS; view_index = view_index + 1)
-      claim_holder_seen[view_index] = |(claim_holder_q[view_index*LANES +: LANES] & seen_q);
+    for (view_index = 0; view_index < CLAIMS; view_index = view_index + 1) begin
+      claim_holder_now[view_index*LANES +: LANES] = claim_granted_q[view_index] ?
+                                                    next_claim_holder_q[view_index*LANES +: LANES] :
+                                                    claim_holder_q[view_index*LANES +: LANES];
+    end
     for (view_index = 0; view_index < 8; view_index = view_index + 1) begin
       class_charged = |charge_vc_q[view_index*HALF +: HALF];
       last_out_vc_now[view_index*HALF +: HALF] = class_charged ? charge_vc_q[view_index*HALF +: HALF] :
                                                                  last_out_vc_q[view_index*HALF +: HALF];
-      claim_valid_now[view_index] = claim_valid_q[view_index] && !(class_charged && !claim_fresh_q[view_index]) &&
-                                    !claim_holder_seen[view_index];
+      claim_valid_now[view_index] = claim_granted_q[view_index] ? next_claim_valid_q[view_index] :
+                                    claim_valid_q[view_index] && !(class_charged && !claim_fresh_q[view_index]);
     end
-    claim_valid_now[8] = claim_valid_q[8] && !(charged[4] && !claim_fresh_q[8]) && !claim_holder_seen[8];
+    claim_valid_now[8] = claim_granted_q[8] ? next_claim_valid_q[8] :
+                         claim_valid_q[8] && !(charged[4] && !claim_fresh_q[8]);
   end
 
   // Room of each output and class (slot 8 is the ejection queue), ahead of the requests. A head may
@@ -225,7 +234,7 @@ module rtr_alloc #(
         wire [CLAIMS-1:0] blocking;
 
         for (c = 0; c < CLAIMS; c = c + 1) begin : g_claim
-          assign blocking[c] = claim_valid_now[c] && !claim_holder_q[c*LANES + LANE];
+          assign blocking[c] = claim_valid_now[c] && !claim_holder_now[c*LANES + LANE];
         end
 
         // per slot: the output takes a head from this lane now
@@ -566,6 +575,49 @@ module rtr_alloc #(
     end
   endgenerate
 
+  // The next holder of each claim in force, chosen in every decision as if its holder were granted
+  // now: round-robin after the holder's input among the heads that wait there now, whatever their
+  // room, with the VC taken in the input's round-robin order. It takes the claim at the edge that
+  // grants the holder, so that no decision runs without one.
+  wire [CLAIMS-1:0]       next_claim_valid;
+  wire [CLAIMS*LANES-1:0] next_claim_holder;
+
+  generate
+    for (c = 0; c < CLAIMS; c = c + 1) begin : g_next_claim
+      wire [LANES-1:0] waiting_here;
+      wire [LANES-1:0] lane_pick_here;
+      wire [4:0]       input_waiting;
+      wire [4:0]       holder_input;
+      wire [4:0]       input_pick;
+
+      for (i = 0; i < LANES; i = i + 1) begin : g_lane
+        assign waiting_here[i] = lane_hungry[i] && lane_slot[i*4 +: 4] == c && slot_short[c] &&
+                                 !claim_holder_now[c*LANES + i];
+      end
+
+      for (i = 0; i < INPUTS; i = i + 1) begin : g_in
+        rtr_alloc_arb #(.WIDTH(NUM_VC)) u_arb (
+          .request (waiting_here[i*NUM_VC +: NUM_VC]),
+          .last    (last_vc_q[i*NUM_VC +: NUM_VC]),
+          .grant   (lane_pick_here[i*NUM_VC +: NUM_VC])
+        );
+
+        assign input_waiting[i] = |waiting_here[i*NUM_VC +: NUM_VC];
+        assign holder_input[i] = |claim_holder_now[c*LANES + i*NUM_VC +: NUM_VC];
+        assign next_claim_holder[c*LANES + i*NUM_VC +: NUM_VC] = input_pick[i] ? lane_pick_here[i*NUM_VC +: NUM_VC] :
+                                                                                {NUM_VC{1'b0}};
+      end
+
+      rtr_alloc_arb #(.WIDTH(5)) u_arb (
+        .request (input_waiting),
+        .last    (holder_input),
+        .grant   (input_pick)
+      );
+
+      assign next_claim_valid[c] = claim_valid_now[c] && |input_waiting;
+    end
+  endgenerate
+
   // room registers
   generate
     for (o = 0; o < 4; o = o + 1) begin : g_room_reg
@@ -638,7 +690,7 @@ module rtr_alloc #(
     end
   endgenerate
 
-  // claims keep their holder while valid, which ends when its head is granted
+  // claims keep their holder while valid, and pass to the next holder when it is granted
   reg     [CLAIMS-1:0]       claim_kept;
   reg     [CLAIMS*LANES-1:0] claim_next_holder;
   integer                    next_index;
@@ -646,7 +698,7 @@ module rtr_alloc #(
   always @* begin
     for (next_index = 0; next_index < CLAIMS; next_index = next_index + 1) begin
       claim_kept[next_index] = claim_valid_now[next_index];
-      claim_next_holder[next_index*LANES +: LANES] = claim_kept[next_index] ? claim_holder_q[next_index*LANES +: LANES] :
+      claim_next_holder[next_index*LANES +: LANES] = claim_kept[next_index] ? claim_holder_now[next_index*LANES +: LANES] :
                                                                              claim_new_holder[next_index*LANES +: LANES];
     end
   end
@@ -657,8 +709,10 @@ module rtr_alloc #(
   reg     [LANES*4-1:0] lane_left_next;
   reg     [LANES-1:0]   last_vc_next;
   reg     [5*5-1:0]     last_input_next;
+  reg     [CLAIMS-1:0]  claim_granted_next;
   integer               won_lane;
   integer               won_port;
+  integer               granted_index;
 
   always @* begin
     for (won_lane = 0; won_lane < LANES; won_lane = won_lane + 1) begin
@@ -669,6 +723,8 @@ module rtr_alloc #(
     end
     for (won_port = 0; won_port < 5; won_port = won_port + 1)
       last_input_next[won_port*5 +: 5] = out_won[won_port] ? out_pick[won_port*5 +: 5] : last_input_q[won_port*5 +: 5];
+    for (granted_index = 0; granted_index < CLAIMS; granted_index = granted_index + 1)
+      claim_granted_next[granted_index] = |(claim_next_holder[granted_index*LANES +: LANES] & lane_won);
   end
 
   // grant register and state
@@ -702,6 +758,9 @@ module rtr_alloc #(
       claim_valid_q <= {CLAIMS{1'b0}};
       claim_fresh_q <= {CLAIMS{1'b0}};
       claim_holder_q <= {(CLAIMS*LANES){1'b0}};
+      claim_granted_q <= {CLAIMS{1'b0}};
+      next_claim_valid_q <= {CLAIMS{1'b0}};
+      next_claim_holder_q <= {(CLAIMS*LANES){1'b0}};
       hungry_q <= {LANES{1'b0}};
       hungry_blocked_q <= {LANES{1'b0}};
       hungry_slot_q <= {(LANES*4){1'b0}};
@@ -746,6 +805,9 @@ module rtr_alloc #(
       claim_valid_q <= claim_kept | claim_candidate;
       claim_fresh_q <= claim_candidate & ~claim_kept;
       claim_holder_q <= claim_next_holder;
+      claim_granted_q <= claim_granted_next;
+      next_claim_valid_q <= next_claim_valid;
+      next_claim_holder_q <= next_claim_holder;
     end
   end
 

@@ -262,3 +262,65 @@ and found one within 15 cycles once the holder's check was removed from the
 variant. The variant, and the room part alone, placed the top worse than
 the mend (``rtr_top_allocator_loop.rst``, After release 1.7), so neither
 was kept.
+
+A reservation's hand-over
+-------------------------
+
+A reservation ended in the cycle after its holder was granted, and the next
+one was chosen in that cycle from the heads of the decision before, to take
+effect a cycle later. So one decision on that output and class ran with no
+reservation, and the output's round-robin granted a head with room, past a
+head that lacked room or past a local head in its two cycles after a link
+packet. The reservation chosen in that decision did not count the grant.
+With the bench's new traffic at ``NUM_VC`` = 2 (start 0, output link 0),
+link 3 was granted on its reservation at cycle 22,987, link 0 with no
+reservation at 22,988 while the local head sat in its two cycles, the local
+port on the next reservation at 22,997, and link 0 again at 22,999, so links
+1 to 3 each waited through five grants to others. At ``NUM_VC`` = 4 the same
+decision also served one input twice on its two class-0 VCs.
+
+The allocator now chooses, in every decision and for each reservation in
+force, the next holder as if the holder were granted: round-robin after the
+holder's input among the heads that wait for that output and class in that
+decision, whatever their room, with the VC taken in the input's round-robin
+order. The choice is registered and takes the reservation at the edge that
+grants the holder, so no decision there runs without one while heads wait.
+Whether the holder was granted is registered too (``claim_granted_q``),
+rather than decoded from ``seen_q`` in the next decision, to keep the
+requests' path as short as before. Choosing from the heads of the decision
+before instead leaves out a link head that begins to wait in the decision
+that grants the holder.
+
+The ``fairness`` run gains a part for this case
+(``fairness_random_lengths``): links 0 to 3 and the local port each offer
+30 class-0 packets of 1 to 16 flits, drawn anew at each start, to one link
+output, whose neighbor reads at full rate and chooses each packet's VC by
+credits. Eight starts go round the four link outputs, two at each.
+
+.. list-table:: Starts that failed and most grants to others while a head waits, inputs 0 to 4
+   :header-rows: 1
+
+   * - RTL
+     - ``NUM_VC`` = 2
+     - ``NUM_VC`` = 4
+   * - 3d68ef6, 8 starts
+     - 5 of 8 fail, 4 5 5 5 8
+     - 8 of 8 fail, 5 6 6 6 6
+   * - 3d68ef6, 40 starts
+     - 17 of 40 fail
+     - 38 of 40 fail
+   * - the mend, 8 starts
+     - pass, 4 4 4 4 4
+     - pass, 4 4 4 4 4
+   * - the mend, 40 starts
+     - pass, 4 4 4 4 4
+     - pass, 4 4 4 4 4
+
+The 40-start runs raised the loop bound and the watchdog in a scratch copy
+of the bench. On the mend, seeds 2 to 4 of the ``fairness`` run pass at
+both ``NUM_VC`` as well. Every earlier part of the run prints what it
+printed before at both ``NUM_VC``, except the mixed lengths at link 3,
+which improve from 4 4 4 3 0 to 3 3 3 3 0. The run grows from 24,283 to
+36,148 cycles at ``NUM_VC`` = 2 (24,553 to 37,136 at 4), and its watchdog
+from 30,000 to 45,000 cycles. These are Verilator builds of the bench
+outside ``signoff``.

@@ -3020,6 +3020,65 @@ module rtr_tb;
     wait_quiet("fairness one-flit rate");
   endtask
 
+  // Every input offers 30 class-0 packets of 1 to 16 flits at once to one link. The neighbors pick each
+  // packet's vc by credits and read at full rate, so the link runs at its credit limit and its heads take
+  // turns through the class reservations. Each start draws new lengths, and the starts go round the links.
+  task automatic fairness_random_lengths();
+    int ids [$];
+    int worst [5];
+    int most [5];
+    int dest_x [4];
+    int dest_y [4];
+    int peak;
+    int peak_start;
+    int peak_output;
+    string peak_order;
+
+    // one hop out of each link
+    dest_x = '{2, 0, 1, 1};
+    dest_y = '{1, 1, 2, 0};
+
+    for (int s = 0; s <= 4; s++)
+      most[s] = 0;
+    peak = -1;
+    peak_start = 0;
+    peak_output = 0;
+    peak_order = "";
+    for (int start = 0; start < 8; start++) begin
+      int out_port;
+      out_port = start % 4;
+      ids.delete();
+      for (int i = 0; i < 30; i++)
+        for (int s = 0; s <= 4; s++) begin
+          ids.push_back(new_packet(s, 0, dest_x[out_port], dest_y[out_port], urange(1, 16), 0));
+          pkts[ids[ids.size() - 1]].fixed_vc = 0;
+        end
+      foreach (ids[i])
+        queue(ids[i]);
+
+      wait_quiet("fairness at every link, random lengths");
+      departure_order(ids);
+      input_turns(ids, worst);
+      for (int s = 0; s <= 4; s++) begin
+        if (worst[s] > 4)
+          fail($sformatf("fairness at link %0d, random lengths, start %0d: input %0d waited with a head through %0d grants to others",
+                         out_port, start, s, worst[s]));
+        if (worst[s] > most[s])
+          most[s] = worst[s];
+        if (worst[s] > peak) begin
+          peak = worst[s];
+          peak_start = start;
+          peak_output = out_port;
+          peak_order = order_text(ids, 0, 150);
+        end
+      end
+    end
+    $display("fairness at every link, random lengths, starts 0 to 7: most grants to others while a head waits, by input: %0d %0d %0d %0d %0d",
+             most[0], most[1], most[2], most[3], most[4]);
+    $display("fairness at every link, random lengths: inputs in the order they left link %0d, start %0d:%s",
+             peak_output, peak_start, peak_order);
+  endtask
+
   task automatic run_fairness();
     int ids [$];
     configure(1, 1, 3, 3);
@@ -3082,6 +3141,9 @@ module rtr_tb;
     check_vc_turns("fairness at the ejection port", ids);
     check_input_turns("fairness at the ejection port", ids);
 
+    // random lengths from every input to each link in turn
+    fairness_random_lengths();
+
     // On a ring of 8, class 1 goes straight through from link 3 to link 2. Its heads must pass a local
     // head that waits for class-0 room there, since holding them could close the class-1 cycle of the ring.
     configure(1, 1, 7, 7);
@@ -3129,7 +3191,7 @@ module rtr_tb;
       "regs": watchdog = 40000;
       "starve": watchdog = 30000;
       "inject": watchdog = 16000;
-      "fairness": watchdog = 30000;
+      "fairness": watchdog = 45000;
       default: watchdog = 1000;
     endcase
     if (test == "resets")
