@@ -319,6 +319,29 @@ foreach row [$block getRows] {
 }
 set per_row [expr {int(ceil([llength $held] / double([llength $band_rows])))}]
 set step [expr {round($allocator_span * $dbu / $per_row)}]
+
+# Each register's place in the block follows a placement without the block: the registers fill the
+# block's columns west to east in the order of their x there, and each column south to north in the
+# order of their y, so that the block keeps the registers' arrangement around their logic rather than
+# the netlist's order. The placed slack still moves by some tenths of a nanosecond with this
+# arrangement (run record: Top setup: the allocator's one-cycle decision, After
+# release 1.7).
+global_placement -density $place_density
+set by_x {}
+foreach inst $held {
+  lassign [$inst getLocation] x y
+  lappend by_x [list $inst $x $y]
+}
+set by_x [lsort -integer -index 1 $by_x]
+set rows [llength $band_rows]
+set ordered {}
+for {set first 0} {$first < [llength $by_x]} {incr first $rows} {
+  foreach entry [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $rows - 1}]]] {
+    lappend ordered [lindex $entry 0]
+  }
+}
+set held $ordered
+set band_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $band_rows]
 set index 0
 foreach inst $held {
   set row [lindex $band_rows [expr {$index % [llength $band_rows]}]]

@@ -418,3 +418,64 @@ first now routes every net globally before its repair
 (``flow/top_eco.tcl``, sourced by ``flow/eco.tcl`` at the top alone, so
 the partition's rounds are unchanged), and the top takes three rounds
 again.
+
+The reservations' hand-over at placement
+----------------------------------------
+
+The hand-over of a reservation at the edge that grants its holder
+(01ac500) adds 108 registers to the allocator at ``NUM_VC`` = 2 (the
+holder's grant, the next holder and its validity for each of the nine
+reservations). Each trial below is a scratch build of the top from
+synthesis on the placed partition abstract of the build at 01ac500 (placed
++0.295 ns, as at cdb850e), placed on 4 threads. Placed twice each, 01ac500
+and 0abb5da (the RTL of c7a5875 with 3d68ef6's flow) gave the same figures
+both times.
+
+.. list-table:: Top placement, slow corner, ideal clocks with the allocator's pins 1.0 ns late
+   :header-rows: 1
+
+   * - RTL
+     - registers held in netlist order
+     - ordered by a placement without the block
+     - ordered by a timing-driven placement without the block
+   * - 0abb5da, before the hand-over
+     - +0.235 ns
+     - -0.227 ns
+     - -0.236 ns
+   * - 01ac500, the hand-over
+     - -0.445 ns
+     - +0.330 ns
+     - -0.505 ns
+   * - the hand-over decided into the reservation registers at the
+       decision's end (trial)
+     - -0.847 ns
+     - not run
+     - not run
+
+In netlist order, the worst path of 01ac500 starts at ``single_q[1]`` and
+spends 0.67 ns in three buffers before its first gate; the paths from
+``single_q`` are worst at -0.445 ns, those from ``u_inject.grant`` and
+``seen_q`` at +1.077 and +1.284 ns. On 0abb5da all three start at +0.23 to
++0.28 ns. The decision's logic is the same up to the holder's view and
+the hand-over's decode, so the loss is where the held registers land: the
+placement holds them in a 200 um block in the order in which the netlist
+lists them, and the 99 more that it held (760 against 661) move every
+later one. The last column
+takes each register's place in the block from a placement without it:
+the columns west to east by x there, and each column south to north by y.
+It placed 01ac500 at +0.330 ns with every start of the decision within
++0.33 to +0.39 ns (``single_q``, ``claim_granted_q``, the lanes' left
+counts and ``active_q``), but 0abb5da at -0.227 ns, so the placed slack
+still moves by up to 0.7 ns with the registers' arrangement; a
+timing-driven placement for the order gave neither RTL a better figure.
+The flow takes the order from the placement without the block, since the
+RTL in the layout is that of 01ac500.
+
+The trial in the last row keeps the holder and validity registers as the
+reservation in force, taking the next holder into them at the decision's
+end when the holder is granted, so that the requests read the
+reservations without a multiplexer. Its fairness run was the same cycle
+for cycle at ``NUM_VC`` = 2 and 4 (36,148 and 37,136 cycles), but the
+multiplexer at the end of the decision, after the holder's grant, made
+the reservation registers the worst endpoints (-0.847 ns from
+``single_q[0]``), and it was not kept.
