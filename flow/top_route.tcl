@@ -148,24 +148,27 @@ if {$step eq "global"} {
     $overflow $wns $tns $hold_wns]
 
   # repair on the global routes' parasitics, antennas last because the resizer's parasitics do not
-  # follow the antenna jumpers, then route again for the final overflow figure
+  # follow the antenna jumpers, then route again for the final overflow figure. The incremental routes
+  # allow congestion: without that the setup repair's own reroutes stopped on GRT-0232 at the
+  # allocator's block, whose first route had cleared its overflow in its extra iterations. The final
+  # route below counts any overflow that is left, and the stage stops on it.
   if {$overflow == 0} {
     set hold_margin $route_hold_margin
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
     repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
     set_case_analysis 0 $test_ports
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/grt_congestion_repair.rpt
     estimate_parasitics -global_routing
     repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 4
     unset_case_analysis $test_ports
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 $test_ports
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/grt_congestion_final.rpt
     repair_antennas $diode_cell -iterations 5 -ratio_margin 20
     check_placement
     connect_supplies
