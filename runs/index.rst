@@ -693,3 +693,30 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0 (both)
      - 0
      - 589,640 (top)
+   * - top placements of the reservations' hand-over with the held registers in netlist order, in the order of a placement without the block, and of a timing-driven one (``rtr_top_allocator_loop.rst``)
+     - 0abb5da; 01ac500; 869935d
+     - placement
+     - 0abb5da +0.235, -0.227, -0.236; 01ac500 -0.445, +0.330, -0.505
+     - 0.00 (01ac500 in the new order)
+     - -0.633 (01ac500 in the new order)
+     - 
+     - 
+     - 
+   * - main's top on views of the partition's detailed route before its repair, 4 threads, an estimate (``rtr_top_allocator_loop.rst``)
+     - 869935d; b2f253c
+     - finish
+     - clock tree -0.129, global route -0.630, eco rounds extracted -0.555, -0.114, -0.137, final -0.066
+     - -0.08 (final)
+     - +0.058 (final)
+     - 0 (top)
+     - 0
+     - 
+   * - build of main from an empty folder: ``make views-port``, then ``make signoff`` (``rtr_top_allocator_loop.rst``)
+     - 01ac500 (partition); b2f253c (top)
+     - partition SIGNOFF PASS; the top stopped in its first eco round
+     - +0.084 (partition); top clock tree -0.006, global route -0.757
+     - -49.74 (top, global route)
+     - +0.086 (partition)
+     - 0 (both)
+     - 0
+     - 

@@ -479,3 +479,95 @@ for cycle at ``NUM_VC`` = 2 and 4 (36,148 and 37,136 cycles), but the
 multiplexer at the end of the decision, after the holder's grant, made
 the reservation registers the worst endpoints (-0.847 ns from
 ``single_q[0]``), and it was not kept.
+
+Tree and global route of main's top, ahead of the partition's views
+--------------------------------------------------------------------
+
+The top's tree and routes need the partition's routed views, and the
+partition's repair after routing takes about two hours. To judge the
+placement above before they exist, the trials below take the top's tree
+and routes on views written by ``flow/abstract.tcl`` from the partition's
+detailed route (``7_route.odb``) and its extraction at the start of its
+first repair round, in place of the final database; that partition was
+built from synthesis at 01ac500 with the same figures as cdb850e up to
+detailed routing. Its registers' mean clock latency reads 2.253 ns there.
+These figures estimate; they are no layout. Each stage ran on 4 threads.
+
+.. list-table:: Top on the partition's views before its repair, slow corner
+   :header-rows: 1
+
+   * - stage
+     - 01ac500, held registers in netlist order
+     - 869935d's order
+   * - placed
+     - -0.445 ns
+     - +0.330 ns
+   * - clock tree
+     - WNS -0.620 ns, TNS -39.94 ns, insertion 4.801 ns
+     - WNS -0.129 ns, TNS -0.32 ns, insertion 4.754 ns
+   * - global route
+     - stopped in the first route's extra iterations (36 of 100 after
+       40 minutes)
+     - first route: overflow 0 after 29 extra iterations (1 min 46 s),
+       WNS -1.305 ns; the setup repair then stopped on GRT-0232
+
+In 869935d's order the first global route cleared its overflow, at
+x = 1,742 to 1,757 um and y = 1,548 to 1,562 um in the allocator's block,
+where the flit counts and the local port's read and stage data cross it.
+The setup repair's own incremental routes then stopped on GRT-0232 in
+that block. With ``-allow_congestion`` on the stage's incremental routes
+(b2f253c), the same tree routed with overflow 0 after the repair,
+WNS -0.630 ns, TNS -43.95 ns, hold -0.030 ns at fast and -0.045 ns at
+slow (hold is left to the repair after routing), 60 antenna nets before
+detailed routing; the last build of release 1.7 read -1.199 ns at the same
+stage. The netlist-order placement's route was stopped.
+
+On that tree the configuration register ``timeout[11]`` is a port
+register 0.133 ns before the port registers' mean, and 0.030 ns with the
+clock buffer that 3d68ef6's tree puts ahead of it; ``u_apb.acknowledge_q``
+0.118 and 0.013 ns.
+
+The same rehearsal went on from that global route to the end of the
+flow, still on the partition's views before its repair (4 threads):
+
+.. list-table:: Rest of the rehearsal at b2f253c, slow corner
+   :header-rows: 1
+
+   * - stage
+     - figures
+     - time
+   * - detailed route
+     - 0 violations, 0 antenna nets after 2 repair rounds
+     - 34 min
+   * - eco round 1 (extracted, before its repair)
+     - WNS -0.555 ns, TNS -18.61 ns, hold -0.097 ns at fast; its repair
+       ends at +0.006 ns on its own parasitics (24 cells added, 63 resized)
+     - 43 min
+   * - eco round 2
+     - extracted WNS -0.114 ns, TNS -1.00 ns, hold +0.050 ns at fast
+     - 29 min
+   * - eco round 3
+     - extracted WNS -0.137 ns, TNS -1.06 ns, hold +0.049 ns at fast
+     - 30 min
+   * - finish (extracted)
+     - WNS -0.066 ns, TNS -0.08 ns, hold +0.058 ns at fast and +0.262 ns
+       at slow, insertion 4.824 ns, 0 antenna nets
+     - 2 min
+
+Every later round ran its full global route with overflow 0 before its
+repair. The worst path before the first repair ran from ``eject_room[1]``
+to ``u_alloc.inject_hold_q[7]`` through a ``sg13g2_buf_1`` and a
+``sg13g2_nor2_1`` with input slews of 1.2 and 1.6 ns, which the repair
+sized up. These figures are on the partition's views before its repair,
+whose timing and clock latency differ from the final views'; they are an
+estimate and no sign-off.
+
+The build of main from an empty folder (``make views-port`` at
+01ac500, whose partition inputs b2f253c keeps, then ``make signoff`` at
+b2f253c, on 8 threads) signed off the partition (SIGNOFF PASS, 29 checks, setup
++0.084 ns, hold +0.086 ns, as in release 1.7; its flow read final
++0.058 ns) and took the top to its first repair round after routing:
+clock tree WNS -0.006 ns, TNS -0.01 ns, hold +0.045 ns at fast, insertion
+4.859 ns; global route overflow 0, WNS -0.757 ns, TNS -49.74 ns, 54
+antenna nets; detailed route 0 violations, 0 antenna nets after 3 repair
+rounds, all on the partition's final views. It was stopped there, and the top's sign-off did not run.

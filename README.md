@@ -18,6 +18,56 @@ DEF with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
+## Main after release 1.7: no new layout
+
+**No layout has been built from main since release 1.7.** The last finished
+layout is release 1.7 (`make signoff` at b401c45), which the top does not
+sign off (below); the last layout that met timing is release 1.6 (5119906).
+None of the commits below stands in a layout, and the pending rows of
+release 1.7 stay. A build of main from an empty folder (`make views-port` at
+01ac500, whose partition inputs b2f253c keeps, then `make signoff` at
+b2f253c, on 8 threads) was not finished: its partition read SIGNOFF PASS (29 checks, setup +0.084 ns,
+hold +0.086 ns, as in release 1.7), and its top placed at +0.330 ns and
+reached detailed routing (0 violations) with WNS -0.006 ns after its tree
+and -0.757 ns after global routing with overflow 0; it was stopped in the
+top's first repair round after routing, so the top's sign-off,
+`make flat-timing` and the checks on the final databases did not run.
+
+What main holds that release 1.7 does not:
+
+- The allocator: a local port's hold set in the decision that granted a
+  link head on that output is judged again (c7a5875), and a reservation
+  passes to its next holder at the edge that grants its holder, chosen
+  round-robin after the holder's input among the heads that wait there in
+  that decision, so that no decision on that output and class runs without
+  one (01ac500). Bench `fairness` gained a local port that joins while the
+  links take turns, and five inputs sending class-0 packets of random
+  lengths 1 to 16 flits to each link output; at `NUM_VC` = 4 the second
+  failed on the RTL before 01ac500 with up to eight grants to others, and
+  both pass at `NUM_VC` = 2 and 4
+  ([runs/allocator_fairness.rst](runs/allocator_fairness.rst)). CI at
+  01ac500: bench 16 of 16 items, coverage 98.56% of lines and 96.97% of
+  branches, mutants 26 of 30 (17 of 20 in control logic).
+- The top's placement holds the registers that the allocator reads by
+  their own names (3d68ef6) and places the held registers in their block in
+  the order of a placement without it (869935d); the top's tree puts clock
+  buffers ahead of port registers that would arrive more than 0.1 ns before
+  the port registers' mean (3d68ef6); the repair at global routing allows
+  congestion in its incremental routes (b2f253c); the repair after routing
+  takes three rounds, each after the first on a new global route
+  (218d36c).
+
+What these give so far, from builds that are not a layout
+([runs/rtr_top_allocator_loop.rst](runs/rtr_top_allocator_loop.rst)):
+the top at main places at +0.330 ns (release 1.7: -0.251 ns). On views
+of the partition's detailed route taken before its repair, in place of
+its final views, main's top reached WNS -0.129 ns after its tree and
+-0.630 ns after global routing with overflow 0 (release 1.7's last build:
+-0.346 and -1.199 ns), and after three repair rounds a final extracted
+WNS of -0.066 ns (TNS -0.08 ns) with hold +0.058 ns: an estimate, which
+does not meet setup and is no sign-off. Closing the top's setup at
+135 MHz therefore stays open.
+
 ## Release 1.7
 
 Release 1.7 is commit b401c45, built by `make signoff` on a clean clone
@@ -123,7 +173,7 @@ figures extracted parasitics.
 | partition outline | 1,774,600 um2 | 3,667.68 x 483.84 um, 1,774,570 um2 | partition sign-off |
 | top outline | 9,782,000 um2, aspect 1.35 to 1.45 | 3,708.00 x 2,630.46 um, 9,753,746 um2, aspect 1.410 | top sign-off (goals) |
 | channels between partitions | at most 30 um | 26.46 um in each half | `make check` |
-| placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top -0.251 ns, with the allocator's clock pins 1.0 ns late | flow |
+| placed slack | WNS at least -0.371 ns at each level | partition +0.295 ns; top -0.251 ns, with the allocator's clock pins 1.0 ns late; main's top +0.330 ns (not a layout) | flow; main: [runs/rtr_top_allocator_loop.rst](runs/rtr_top_allocator_loop.rst) |
 | insertion delay | 5.1 ns through the hierarchy; 2.0 ns top, 3.0 ns partition | 5.006 ns at a register on the allocator's root (`chg_len[0]`), which is 1.0 ns late on purpose; the top's own registers 3.290 to 5.006 ns (over its share), partitions 2.468 to 2.505 ns of their own | `make clock-tree` |
 | global route | no overflow | partition 0, top 0 | flow |
 | detailed route | 0 DRC, 0 antenna, no Metal4 in the corridor | 0, 0 and 0 at both levels; sign-off drc, lvs, routing and antenna pass at both | flow, both sign-off runs |
@@ -165,7 +215,7 @@ modes, and both levels taken from RTL to GDS by one `make signoff`: clock
 trees with the top's clock gates on a root of their own and the
 allocator's registers on another, 1.0 ns late, global routes without
 overflow, rounds of repair on extracted parasitics after detailed routing
-(two in the partition, one in the top, every clock net with its parasitics
+(two in the partition, one in the top in release 1.7 and three in main's flow, every clock net with its parasitics
 and the antenna diodes kept out of the repairs' fanout; the partition's
 last round times the link inputs at their measured arrival through the
 top), with buffers beside SRAM inputs near their slew limit, an antenna
@@ -188,16 +238,21 @@ Open:
   top placed at -0.251 ns against about +0.3 ns in releases 1.0 to 1.6.
   The top's repair after routing keeps one round (-0.833 to -0.754 ns),
   because each later round stopped on the routes that the first round's
-  eco route leaves (RSZ-0074 with ODB-0372 or ODB-0373, and GRT-0116). A
-  change of `flow/eco.tcl` would run the partition's two eco rounds again
-  (215 minutes) and was not made in this release. Pending rows
-  `rtr_top:slack:setup/func/slow_1p08V_125C`, its `mbist` twin and
-  `flat_timing`.
+  eco route leaves (RSZ-0074 with ODB-0372 or ODB-0373, and GRT-0116).
+  Pending rows `rtr_top:slack:setup/func/slow_1p08V_125C`, its `mbist`
+  twin and `flat_timing`. Main's flow and RTL (see Main after release 1.7)
+  place the top at +0.330 ns and run three rounds, each after the first on
+  a new global route; no layout of main has been signed off, so the rows
+  stay.
 - The top's port skew is 0.522 ns against 0.5 ns: the configuration
   register `timeout[11]` is reached at 3.146 ns against the port
   registers' mean of 3.668 ns (release 1.6: 0.356 ns). Pending rows
   `rtr_top:clocks:port_skew/func/slow_1p08V_125C/clk` and its `mbist`
-  twin; not yet attempted.
+  twin. Main's tree puts a clock buffer ahead of each port register that
+  would arrive more than 0.1 ns before the port registers' mean; on a tree
+  of main's top built on the partition's routed views before its repair,
+  `timeout[11]` came 0.133 ns before the mean without its buffer and
+  0.030 ns with it. Not yet checked by the sign-off on a layout.
 - The partition's last repair round times the link inputs at 3.4 ns, but
   its sign-off and views keep the plan's 3.1 ns, so only flat timing
   checks the link inputs against their real arrival through the top
@@ -206,19 +261,25 @@ Open:
   the slow corner), while the inner partitions' pins see about 0.09 ns, so
   the top's sign-off reads their boundary paths apart from flat timing
   ([runs/clock_balance.rst](runs/clock_balance.rst)).
-- Mutant survivors without a better test: the top's 2 (the reservation
-  arbiter of output 3 class 0 taking input 2 as always last), 21 (the APB
-  side's echo of the core reset inverted), 23, 93, 95 and 103, and the
-  partition's 3, 12, 17, 20, 102 and 107 ([runs/mutants.rst](runs/mutants.rst)).
-- With the local port's first packet 41 to 73 cycles after the links'
-  (starts 41, 49, 57, 65 and 73 tried), links 1 to 3 each waited through
-  five grants to others at link 2, one more than the specification's four,
-  on the RTL before and after the last allocator repair. Not investigated,
-  and no bench case holds it.
-- The `starve` run fails at `NUM_VC` = 4 (it needs about 32,500 cycles
-  against its watchdog of 30,000, and its last part fills a class with the
-  packets of one VC, which holds only at `NUM_VC` = 2); the default build
-  is `NUM_VC` = 2 ([runs/allocator_fairness.rst](runs/allocator_fairness.rst)).
+- Mutant survivors without a better test: in release 1.7 the top's 2 (the
+  reservation arbiter of output 3 class 0 taking input 2 as always last),
+  21 (the APB side's echo of the core reset inverted), 23, 93, 95 and 103,
+  and the partition's 3, 12, 17, 20, 102 and 107
+  ([runs/mutants.rst](runs/mutants.rst)). On main (CI at 01ac500) the top's
+  survivors are 0 (the holder's own bit inverted in the reservation check
+  of input 1's VC 1 at output 0 class 0; by reading `rtr_rx.v` and
+  `rtr_route.v`, not by a tool, that lane never holds a head for that
+  slot at `NUM_VC` = 2, since VC 1 carries class 1 and a class-1 packet
+  that goes straight on keeps its class), 5 (the new-reservation arbiter
+  of output 3 class 0 taking input 2 as always last), 21, 24 (a constant
+  bit of an input buffer's packet count compare), 93, 95 and 103.
+- Two bench runs fail at `NUM_VC` = 4, alike on b401c45's RTL and on
+  main's: `starve` (it needs about 32,500 cycles against its watchdog of
+  30,000, and its last part fills a class with the packets of one VC,
+  which holds only at `NUM_VC` = 2) and `errors` (its packet credit audit
+  reads 93 of 94 packets sent on port 0 class 0; not investigated). The
+  default build is `NUM_VC` = 2
+  ([runs/allocator_fairness.rst](runs/allocator_fairness.rst)).
 
 ## Building
 
@@ -240,7 +301,7 @@ inputs changes. `build/` holds every output and is never committed.
 | `make check-grid` | every supply net in one piece from its taps to every cell, SRAM and partition |
 | `make scan-sim reset-sim mbist-sim` | scan shift, four-state reset and memory BIST simulations of the final netlists |
 | `make flat-timing clock-tree clock-slew` | both levels together in OpenSTA, every mode and corner |
-| `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; about seven hours from an empty build on 8 threads, by the stage times of release 1.7 (the partition's two eco rounds take 215 minutes) |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; about seven hours from an empty build on 8 threads by the stage times of release 1.7 (the partition's two eco rounds take 215 minutes), and more on main, whose top takes three eco rounds where release 1.7 took one |
 | `make check` | holds the placed partition to the floorplan and scan targets, and the top's channels to 30 um |
 | `make pictures` | PNG pictures of both placed levels |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
