@@ -59,3 +59,30 @@ floorplan, with the partition's placed abstract of the same commit)::
    PASS floorplan/plain/u_port3-u_port2: 0 rows inside
    PASS floorplan/channel/u_port1-u_port0: 26.46 um against at most 30.0 um
    PASS floorplan/plain/u_port1-u_port0: 0 rows inside
+
+The top's eco rounds after the first route every net globally and stop on
+a missing overflow figure (FLW-0081) or on any overflow (FLW-0106)
+(``flow/top_eco.tcl``). Both were run once on a bad input, each a scratch
+OpenROAD session that reads the placed partition (``4_place.odb``) with
+the kit at the slow corner, sets the round to 2 and sources the script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - no overflow figure
+     - ``global_route`` wrapped to drop ``-verbose``, so that its messages
+       hold no congestion table
+     - ``[ERROR FLW-0081] bad_figure: no overflow figure from global_route``
+   * - overflow left
+     - every routing layer's resources cut to a twentieth
+       (``set_global_routing_layer_adjustment`` 0.95 on Metal2 to
+       TopMetal1)
+     - ``[ERROR FLW-0106] bad_overflow: the round's global route leaves
+       252821 overflows``
+
+On the good input, rounds 2 and 3 of the rehearsal in
+``rtr_top_allocator_loop.rst`` printed ``eco_2: every net routed globally
+again, overflow 0`` and ``eco: every net routed globally again, overflow 0``.
