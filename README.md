@@ -20,11 +20,11 @@ corridors' column at the middle of the die.
 
 ## Main after release 1.7: no new layout
 
-**No layout has been built from main since release 1.7.** The last finished
+**No layout of both levels has been finished from main since release 1.7.** The last finished
 layout is release 1.7 (`make signoff` at b401c45), which the top does not
 sign off (below); the last layout that met timing is release 1.6 (5119906).
-None of the commits below stands in a layout, and the pending rows of
-release 1.7 stay. A build of main from an empty folder (`make views-port` at
+None of the commits below stands in a finished layout, and the pending
+rows of release 1.7 stay. A build of main from an empty folder (`make views-port` at
 01ac500, whose partition inputs b2f253c keeps, then `make signoff` at
 b2f253c, on 8 threads) was not finished: its partition read SIGNOFF PASS (29 checks, setup +0.084 ns,
 hold +0.086 ns, as in release 1.7), and its top placed at +0.330 ns and
