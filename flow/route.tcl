@@ -50,10 +50,82 @@ if {$step eq "global"} {
       break
     }
   }
+  # a diode beside each SRAM input that logic drives, in the nearest row to the pin: the rows end at
+  # the SRAMs' keep-out, so the wire from the driver to the pin is at least that long, and the SRAM's
+  # own wire behind the pin, which the antenna check does not read, comes on top of it. Inputs tied
+  # by a tie cell are left out, since the tie's own diffusion joins the net at the same distance.
+  # Each gate that an SRAM output drives gets a diode beside it too, since the SRAM's driver joins
+  # the net only through the SRAM's own wire.
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set sram_diodes 0
+  set sram_load_diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getIoType] eq "OUTPUT" && [$net getSigType] eq "SIGNAL"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ni [list $sram_master $diode_cell]} {
+            set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] sram_load_diode_$sram_load_diodes]
+            [$diode findITerm A] connect $net
+            lassign [[$load getInst] getLocation] x y
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr sram_load_diodes
+          }
+        }
+        continue
+      }
+      if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"
+          || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        utl::error FLW 107 "no shape for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      # the nearest edge of a row across the pin's x; a diode below that edge takes the row under it
+      set edge_y {}
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $pin_x || [$box xMax] < $pin_x} {
+          continue
+        }
+        foreach y [list [$box yMin] [$box yMax]] {
+          if {$edge_y eq {} || abs($y - $pin_y) < abs($edge_y - $pin_y)} {
+            set edge_y $y
+          }
+        }
+      }
+      if {$edge_y eq {}} {
+        utl::error FLW 108 "no row under [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      if {$edge_y < $pin_y} {
+        set edge_y [expr {$edge_y - $row_height}]
+      }
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] sram_diode_$sram_diodes]
+      [$diode findITerm A] connect $net
+      $diode setLocation $pin_x $edge_y
+      $diode setPlacementStatus PLACED
+      incr sram_diodes
+    }
+  }
   detailed_placement
   check_placement
   connect_supplies
   puts "input diodes: $diodes"
+  puts "SRAM diodes: $sram_diodes beside inputs, $sram_load_diodes beside gates that an output drives"
 
   set corridor_cover [cover_corridor]
 
