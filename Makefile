@@ -117,10 +117,11 @@ eco-port: eco-1-port
 	  $(OPENROAD) flow/eco.tcl > $(PORT)/logs/eco_2.log 2>&1)
 	@grep -h "^eco" $(PORT)/logs/eco_2.log
 
-# a diode beside each gate that the eco route's antenna repair left failing
+# drivers one size up where the last route leaves a pin near its slew or capacitance limit, and a diode
+# beside each gate that the eco route's antenna repair left failing
 antenna-port: eco-port
-	$(call stage,$(PORT)/antenna.stamp,$(PORT)/7_eco.odb flow/antenna.tcl $(CONFIG),,\
-	  RTR_LEVEL=rtr_port RTR_OUT=$(PORT) $(TIME) -o $(PORT)/logs/antenna.time \
+	$(call stage,$(PORT)/antenna.stamp,$(PORT)/7_eco.odb flow/antenna.tcl $(CONFIG) $(PORT_SDC),,\
+	  RTR_LEVEL=rtr_port RTR_OUT=$(PORT) RTR_SDC="$(PORT_SDC)" $(TIME) -o $(PORT)/logs/antenna.time \
 	  $(OPENROAD) flow/antenna.tcl > $(PORT)/logs/antenna.log 2>&1)
 	@grep "^antenna:" $(PORT)/logs/antenna.log
 
@@ -279,8 +280,8 @@ eco-top: route-top
 	@grep -h "^eco" $(TOP)/logs/eco_*.log
 
 antenna-top: eco-top
-	$(call stage,$(TOP)/antenna.stamp,$(TOP)/7_eco.odb flow/antenna.tcl $(CONFIG),,\
-	  RTR_LEVEL=rtr_top RTR_OUT=$(TOP) $(TIME) -o $(TOP)/logs/antenna.time \
+	$(call stage,$(TOP)/antenna.stamp,$(TOP)/7_eco.odb $(PORT_ROUTED_VIEWS) flow/antenna.tcl $(CONFIG) $(TOP_SDC),,\
+	  RTR_LEVEL=rtr_top RTR_OUT=$(TOP) RTR_PORT=$(PORT_ROUTED) RTR_SDC="$(TOP_SDC)" $(TIME) -o $(TOP)/logs/antenna.time \
 	  $(OPENROAD) flow/antenna.tcl > $(TOP)/logs/antenna.log 2>&1)
 	@grep "^antenna:" $(TOP)/logs/antenna.log
 
@@ -618,7 +619,7 @@ signoff: views-port
 	  check_failed=0; \
 	  for target in scan-sim reset-sim mbist-sim \
 	      "ir PORT_DB=$(PORT)/final.odb TOP_DB=$(TOP)/final.odb PORT_NETLIST=$(PORT)/final.v TOP_NETLIST=$(TOP)/final.v" \
-	      "check-grid GRID_PORT_DB=$(PORT)/final.odb GRID_TOP_DB=$(TOP)/final.odb" check views virus-report; do \
+	      "check-grid GRID_PORT_DB=$(PORT)/final.odb GRID_TOP_DB=$(TOP)/final.odb" check views virus-report antenna-gds; do \
 	    echo "== $(MAKE) --no-print-directory $$target"; \
 	    if ! $(MAKE) --no-print-directory $$target 2>&1; then \
 	      check_failed=$$((check_failed + 1)); echo "== failed: $(MAKE) --no-print-directory $$target"; \
@@ -653,6 +654,60 @@ clean-top:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# antennas in the GDS of both levels, with the metal and gates inside the SRAMs and the partitions, by
+# the kit's antenna deck made stricter at run time: a diode or a driver counts for a layer only when the
+# metal up to that layer joins it to the gate; scripts/antenna_gds.py judges the reports. Each level's
+# deck run is a stage of its own, and both run side by side.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS := $(BUILD)/antenna_gds
+ANTENNA_THREADS ?= 4
+define strict_antenna_deck
+	mkdir -p $(1)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(1)/strict.drc
+	test "$$(grep -c '"d" => diode, var =>' $(1)/strict.drc) $$(grep -c 'area(d) > 0.16 ? 0 : area(#{var})' $(1)/strict.drc) \
+	  $$(grep -c "put('has_diode', 0)" $(1)/strict.drc) $$(grep -c "^script_dir = '" $(1)/strict.drc)" = "1 1 1 1" || \
+	  { echo "antenna-gds: the kit's deck did not take each change once"; exit 1; }
+endef
+antenna_deck_run = klayout -b -r $(ANTENNA_GDS)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3) -rd threads=$(ANTENNA_THREADS)
+
+.PHONY: antenna-gds antenna-gds-case
+antenna-gds: gds-port gds-top
+	$(call strict_antenna_deck,$(ANTENNA_GDS))
+	for level in rtr_port rtr_top; do \
+	  gds=$(BUILD)/$$level/final.gds; \
+	  key=$$({ cat $$gds $(ANTENNA_GDS)/strict.drc; echo $(ANTENNA_THREADS); } | sha256sum | cut -c1-32); \
+	  if [ -f $(ANTENNA_GDS)/$$level.stamp ] && [ "$$(cat $(ANTENNA_GDS)/$$level.stamp)" = "$$key" ]; then \
+	    echo "antenna-gds: $$level inputs unchanged"; \
+	  else \
+	    rm -f $(ANTENNA_GDS)/$$level.stamp; \
+	    { $(TIME) -o $(ANTENNA_GDS)/$$level.time $(call antenna_deck_run,$$gds,$$level,$(ANTENNA_GDS)/$$level.lyrdb) \
+	        > $(ANTENNA_GDS)/$$level.log 2>&1 && echo $$key > $(ANTENNA_GDS)/$$level.stamp; } & \
+	  fi; \
+	done; \
+	wait
+	test -f $(ANTENNA_GDS)/rtr_port.stamp && test -f $(ANTENNA_GDS)/rtr_top.stamp || \
+	  { echo "antenna-gds: a deck run failed (see $(ANTENNA_GDS)/*.log)"; exit 1; }
+	python3 scripts/antenna_gds.py --locations $(ANTENNA_GDS)/failing.txt \
+	  $(ANTENNA_GDS)/rtr_port.lyrdb $(ANTENNA_GDS)/rtr_top.lyrdb | tee $(ANTENNA_GDS)/report.txt
+
+# the check on two small layouts of its own: one gate over 220 and one under it must fail, the second alone
+# must pass
+ANTENNA_CASE := $(ANTENNA_GDS)/case
+antenna-gds-case:
+	$(call strict_antenna_deck,$(ANTENNA_GDS))
+	mkdir -p $(ANTENNA_CASE)
+	klayout -b -r scripts/antenna_case.py -rd out=$(ANTENNA_CASE)
+	for name in fail pass; do \
+	  $(call antenna_deck_run,$(ANTENNA_CASE)/$$name.gds,case,$(ANTENNA_CASE)/$$name.lyrdb) > $(ANTENNA_CASE)/$$name.log 2>&1 || exit 1; \
+	done
+	if python3 scripts/antenna_gds.py $(ANTENNA_CASE)/fail.lyrdb > $(ANTENNA_CASE)/fail.txt; then \
+	  echo "antenna-gds-case: the check passed a gate at 238.8"; exit 1; fi
+	cat $(ANTENNA_CASE)/fail.txt
+	grep -q "FAILS: gate at (0.515, 0.500) in case: over from Metal3 (238.8 against 200)" $(ANTENNA_CASE)/fail.txt
+	grep -q "stands: gate at (50.515, 0.500) in case: over from Metal3 (215.8 against 200)" $(ANTENNA_CASE)/fail.txt
+	python3 scripts/antenna_gds.py $(ANTENNA_CASE)/pass.lyrdb
 
 # pictures of the placed levels for runs/ (make pictures, then copy build/pictures/*.png)
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

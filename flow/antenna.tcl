@@ -1,13 +1,180 @@
 source [file dirname [info script]]/config.tcl
 
 set out $::env(RTR_OUT)
+set sdc_files $::env(RTR_SDC)
 set level $::env(RTR_LEVEL)
 set diode_cell sg13g2_antennanp
 set diode_rounds 3
 
+if {$level eq "rtr_port"} {
+  read_kit $repair_corners
+} else {
+  set port_views $::env(RTR_PORT)
+  set port_liberty [dict create]
+  foreach corner $repair_corners {
+    dict set port_liberty $corner $port_views/rtr_port_$corner.lib
+  }
+  read_kit $repair_corners [list $port_views/rtr_port.lef] $port_liberty
+}
 read_db $out/7_eco.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set_routing_resources
+if {$level eq "rtr_top"} {
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.3
+}
+
+# Slew and capacitance on the wires of the last route. The eco's last repair works on the wires of the
+# route before it, and its own route and the antenna repair move wires again, so a pin can end over its
+# limit. Each pin over its limit with the slow corner's wire capacitance raised by drv_margin (for the
+# sign-off's own extraction) gets its net's driver one drive strength up, and the resized cells are
+# placed and routed again, in up to drv_rounds rounds.
+set drv_margin 0.10
+set drv_rounds 2
+
+# driver pins of the nets that break a slew or capacitance limit, from the report's lines
+proc drv_drivers {prefix} {
+  set block [ord::get_db_block]
+  extract_corners $prefix
+  set channel [open ${prefix}_slow.spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT ([0-9.]+) PF} $text -> unit]} {
+    utl::error FLW 109 "no capacitance unit in ${prefix}_slow.spef"
+  }
+  set channel [open ${prefix}_slow_margin.spef w]
+  puts -nonewline $channel [regsub -line {^\*C_UNIT [0-9.]+ PF} $text \
+    "*C_UNIT [format %.4f [expr {$unit * (1.0 + $::drv_margin)}]] PF"]
+  close $channel
+  foreach corner $::repair_corners {
+    set file [expr {$corner eq "slow" ? "${prefix}_slow_margin.spef" : "${prefix}_$corner.spef"}]
+    read_spef -corner $corner $file
+  }
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set report [utl::redirectStringEnd]
+  set channel [open $prefix.rpt w]
+  puts -nonewline $channel $report
+  close $channel
+  set drivers [dict create]
+  set lines 0
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    incr lines
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      utl::error FLW 110 "unread line in $prefix.rpt: $line"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set pin_name [string map {"\\" ""} $pin_name]
+      set iterm [$block findITerm $pin_name]
+    }
+    if {$iterm eq "NULL"} {
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 110 "$prefix.rpt names $pin_name, which is not in the database"
+      }
+      set net [$bterm getNet]
+    } else {
+      set net [$iterm getNet]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq {}} {
+      utl::warn FLW 111 "$pin_name is over its limit on [$net getName], which no cell drives"
+      dict set drivers [$net getName] {}
+    } else {
+      dict set drivers [[$driver getInst] getName] $pin_name
+    }
+  }
+  return [list $lines $drivers]
+}
+
+# the next drive strength of a cell with the same pins, or nothing
+proc stronger_master {master} {
+  if {![regexp {^(.+)_([0-9]+)$} [$master getName] -> base strength]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  foreach next {2 4 8 16} {
+    if {$next <= $strength} {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster ${base}_$next]
+    if {$candidate ne "NULL" && [$candidate getName] ni $::dont_use_cells && [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] eq $pins} {
+      return $candidate
+    }
+  }
+  return {}
+}
+
+# a buffer named like a net would lose that net's wire parasitics to the SPEF reader (STA-1652)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+  }
+}
+lassign [drv_drivers $out/antenna_drv_0] drv_pins_before drivers
+set drv_pins $drv_pins_before
+set drv_round 0
+set resized 0
+set unmended 0
+while {[dict size $drivers] > 0 && $drv_round < $drv_rounds} {
+  incr drv_round
+  global_route -start_incremental
+  set old_status [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_status [$inst getName] [$inst getPlacementStatus]
+  }
+  set changed [list]
+  dict for {name pin_name} $drivers {
+    set inst [$block findInst $name]
+    set master [expr {$inst eq "NULL" ? {} : [stronger_master [$inst getMaster]]}]
+    if {$master eq {}} {
+      utl::warn FLW 111 "no stronger cell for $name, which drives $pin_name"
+      incr unmended
+      continue
+    }
+    puts "drv: $name [[$inst getMaster] getName] -> [$master getName] for $pin_name"
+    replace_cell $name [$master getName]
+    lappend changed $name
+    incr resized
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $old_status [$inst getName]]
+    }
+  }
+  check_placement
+  connect_supplies
+  if {$level eq "rtr_port"} {
+    set corridor_cover [cover_corridor]
+  }
+  global_route -end_incremental -congestion_report_file $out/antenna_drv_congestion.rpt
+  if {$level eq "rtr_port"} {
+    odb::dbObstruction_destroy $corridor_cover
+  }
+  detailed_route -output_drc $out/antenna_drc.rpt -verbose 1
+  lassign [drv_drivers $out/antenna_drv_$drv_round] drv_pins drivers
+}
+puts "drv: $drv_pins_before pins over their limits with [expr {100 * $drv_margin}]% more wire capacitance, $resized drivers resized in $drv_round rounds, $drv_pins pins left"
 
 # gates that the check still fails, from its report
 proc failing_pins {report} {
@@ -147,7 +314,7 @@ if {[file exists $out/antenna_drc.rpt]} {
   close $channel
 }
 set corridor 0
-if {$rounds == 0} {
+if {$rounds == 0 && $drv_round == 0} {
   file copy -force $out/7_eco.odb $out/7_antenna.odb
 } else {
   check_supply_pins
@@ -164,11 +331,16 @@ puts $figures "rounds $rounds"
 puts $figures "antenna_nets $antennas"
 puts $figures "drc_violations $violations"
 puts $figures "corridor_metal4_shapes $corridor"
+puts $figures "drv_margin [format %.2f $drv_margin]"
+puts $figures "drv_pins_before $drv_pins_before"
+puts $figures "drv_drivers_resized $resized"
+puts $figures "drv_rounds $drv_round"
+puts $figures "drv_pins $drv_pins"
 close $figures
 puts "antenna: $antennas_before antenna nets after the eco route, $diodes diodes beside their gates in $rounds rounds, $antennas antenna nets and $violations violations left"
 if {$corridor > 0} {
   utl::error FLW 87 "$corridor routed shapes on $corridor_layer inside the corridor"
 }
-if {$violations > 0 || $antennas > 0} {
-  utl::warn FLW 101 "the antenna stage leaves $violations violations and $antennas antenna nets"
+if {$violations > 0 || $antennas > 0 || $drv_pins > 0} {
+  utl::warn FLW 101 "the antenna stage leaves $violations violations, $antennas antenna nets and $drv_pins pins over their slew or capacitance limits with margin"
 }

@@ -63,6 +63,9 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $out/final_drv.txt
 report_clock_latency -clocks clk > $out/final_latency.txt
+set channel [open $out/final_drv.txt]
+set drv_violators [regexp -all -line {\(VIOLATED\)} [read $channel]]
+close $channel
 
 set latencies [register_latencies]
 set insertion [tcl::mathfunc::max {*}$latencies]
@@ -82,8 +85,9 @@ puts $figures "setup_tns_ns [format %.3f $tns]"
 puts $figures "hold_wns_fast_ns [format %.3f $hold_wns]"
 puts $figures "hold_wns_slow_ns [format %.3f $hold_wns_slow]"
 puts $figures "antenna_nets $antennas"
+puts $figures "drv_violators $drv_violators"
 puts $figures "fill_cells $fill_count"
 puts $figures "instances [llength [$block getInsts]]"
 close $figures
-puts [format "final: WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns at fast, %.3f ns at slow, insertion %.3f ns, skew %.3f ns (extracted), %d antenna nets" \
-  $wns $tns $hold_wns $hold_wns_slow $insertion $skew $antennas]
+puts [format "final: WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns at fast, %.3f ns at slow, insertion %.3f ns, skew %.3f ns (extracted), %d antenna nets, %d slew or capacitance pins over their limits" \
+  $wns $tns $hold_wns $hold_wns_slow $insertion $skew $antennas $drv_violators]

@@ -44,6 +44,7 @@ step bench verdict top build/ci/bench.log \
 step flow-port make --no-print-directory ci-flow
 step early-port verdict port build/ci/early_port.log \
   signoff run signoff/rtr_port.toml -j 8 --early build/rtr_port/4_place.odb --out build/ci/early_port
+step antenna-case make --no-print-directory antenna-gds-case
 step synth-top make --no-print-directory synth-top
 step early-top verdict top build/ci/early_top.log \
   signoff run signoff/rtr_top.toml -j 8 --early build/rtr_top/synth.v --out build/ci/early_top
