@@ -660,7 +660,8 @@ ci:
 # metal up to that layer joins it to the gate; scripts/antenna_gds.py judges the reports. Each level's
 # deck run is a stage of its own, and both run side by side.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS := $(BUILD)/antenna_gds
+# (klayout reads a relative report path from the layout's folder, so the paths are absolute)
+ANTENNA_GDS := $(abspath $(BUILD))/antenna_gds
 ANTENNA_THREADS ?= 4
 define strict_antenna_deck
 	mkdir -p $(1)
@@ -676,7 +677,7 @@ antenna_deck_run = klayout -b -r $(ANTENNA_GDS)/strict.drc -rd input=$(1) -rd to
 antenna-gds: gds-port gds-top
 	$(call strict_antenna_deck,$(ANTENNA_GDS))
 	for level in rtr_port rtr_top; do \
-	  gds=$(BUILD)/$$level/final.gds; \
+	  gds=$(abspath $(BUILD))/$$level/final.gds; \
 	  key=$$({ cat $$gds $(ANTENNA_GDS)/strict.drc; echo $(ANTENNA_THREADS); } | sha256sum | cut -c1-32); \
 	  if [ -f $(ANTENNA_GDS)/$$level.stamp ] && [ "$$(cat $(ANTENNA_GDS)/$$level.stamp)" = "$$key" ]; then \
 	    echo "antenna-gds: $$level inputs unchanged"; \
