@@ -70,13 +70,24 @@ proc drv_drivers {prefix} {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       utl::error FLW 110 "unread line in $prefix.rpt: $line"
     }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set pin_name [string map {"\\" ""} $pin_name]
-      set iterm [$block findITerm $pin_name]
+    # the database keeps a name's brackets escaped, and the report prints them plain
+    set names [list $pin_name [string map {"\\" ""} $pin_name] \
+      [string map {"[" "\\[" "]" "\\]"} [string map {"\\" ""} $pin_name]]]
+    set iterm "NULL"
+    set bterm "NULL"
+    foreach name $names {
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL"} {
+        break
+      }
     }
     if {$iterm eq "NULL"} {
-      set bterm [$block findBTerm $pin_name]
+      foreach name $names {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL"} {
+          break
+        }
+      }
       if {$bterm eq "NULL"} {
         utl::error FLW 110 "$prefix.rpt names $pin_name, which is not in the database"
       }
