@@ -63,9 +63,11 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $out/final_drv.txt
 report_clock_latency -clocks clk > $out/final_latency.txt
-set channel [open $out/final_drv.txt]
-set drv_violators [regexp -all -line {\(VIOLATED\)} [read $channel]]
-close $channel
+# slew and capacitance only: the fanout count takes in the antenna diodes, which the sign-off counts as
+# capacitance alone
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators -corner slow
+set drv_violators [regexp -all -line {\(VIOLATED\)} [utl::redirectStringEnd]]
 
 set latencies [register_latencies]
 set insertion [tcl::mathfunc::max {*}$latencies]
