@@ -182,6 +182,14 @@ while {[dict size $drivers] > 0 && $drv_round < $drv_rounds} {
   if {$level eq "rtr_port"} {
     odb::dbObstruction_destroy $corridor_cover
   }
+  # the router stops on wires of its own that it can't read back (DRT-1010, seen on a trial of this
+  # stage on the partition's detailed route), so every wire is routed again along the global route's
+  # guides, as in the eco rounds
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $out/antenna_drc.rpt -verbose 1
   lassign [drv_drivers $out/antenna_drv_$drv_round] drv_pins drivers
 }
