@@ -720,3 +720,12 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0 (both)
      - 0
      - 
+   * - the partition built again with diodes at the SRAMs' inputs and loads, and the stricter antenna deck on its GDS (``antenna_gds.rst``)
+     - 055cd13 to d71a5cd (partition)
+     - partition views, SIGNOFF PASS (29 checks, setup +0.164, hold +0.073); stricter deck 0 failing
+     - global route -0.190, eco extracted -0.246, -0.307, final +0.148
+     - 0.00 (final)
+     - +0.081 (final)
+     - 0
+     - 0
+     - 

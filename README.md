@@ -18,7 +18,29 @@ DEF with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
-## Main after release 1.7: no new layout
+## Main: antennas in the GDS and capacitance after the last route
+
+`make signoff` at 8acbe8b failed on two items that the pending list does not
+cover: the top's electrical check at the slow corner (`_37036_/Y`, 304.4 fF
+against 300 fF, in each mode), and a partition net into an SRAM over the
+antenna rule in the GDS (`u_retry_hi.u_macro/B_BIST_ADDR[5]`, 234 on Metal3
+against 200), which the kit's antenna deck shows only when made stricter.
+Main now puts a diode beside each SRAM input that logic drives and beside
+each gate that an SRAM output drives (055cd13); its antenna stage sizes up
+the driver of each pin within 10% of its slew or capacitance limit on the
+last route's extraction (2d95cdb, d71a5cd); and `make antenna-gds` runs the
+stricter deck on both levels' GDS, as a check of `make signoff`, with its
+own two-layout case in CI ([runs/antenna_gds.rst](runs/antenna_gds.rst)).
+
+**The partition, built again from synthesis with these changes (flow files
+of d71a5cd, 8 threads), routed to a final WNS of +0.148 ns and hold
++0.081 ns (flow), and the stricter deck reads 0 failing gates in its GDS
+(two at 200.1 on Metal3, within 220); its sign-off reads SIGNOFF PASS (29 checks, setup +0.164 ns, hold +0.073 ns). The top has not
+been built with these changes: whether its electrical check now passes,
+and what the stricter deck reads in its GDS, is open.** The figures of
+release 1.7 below stay those of b401c45.
+
+## Main after release 1.7: no finished layout of both levels
 
 **No layout of both levels has been finished from main since release 1.7.** The last finished
 layout is release 1.7 (`make signoff` at b401c45), which the top does not
@@ -230,6 +252,15 @@ rows in the side margins.
 
 Open:
 
+- The top's electrical check at 8acbe8b: `_37036_/Y` at 304.4 fF against
+  300 fF at the slow corner in each mode. Main's antenna stage now sizes
+  up drivers within 10% of a slew or capacitance limit on the last route's
+  extraction; it has run on the partition (0 pins to repair) but not on a
+  top, so the item is open until a top is built and signed off. A driver
+  whose cell has no stronger size (such as `sg13g2_o21ai_1`) is left over
+  its limit with a warning (FLW-0111).
+- The stricter antenna deck has read the partition's GDS of main (0
+  failing) but no top GDS built with main's diodes.
 - The top's setup misses by 0.754 ns at the slow corner in `func` and
   `mbist` (233 endpoints, all in the allocator's one-cycle decision, from
   the partitions' switch requests and from the allocator's own registers
@@ -291,7 +322,7 @@ inputs changes. `build/` holds every output and is never committed.
 |---|---|
 | `make place-port` | synthesis, floorplan, grid and placement of `rtr_port` |
 | `make abstract-port` | the partition's LEF (Metal4 corridor open, and a copy without Metal5 for the top's flow) and Liberty at each corner |
-| `make gds-port views-port` | clock tree, global and detailed routing, two rounds of repair on extracted parasitics, each with its new route (`eco-1-port`, `eco-port`; the second also reads `constraints/rtr_port_eco.sdc`), a diode beside each gate whose net still fails (`antenna`), finishing, GDS and hand-off views of `rtr_port` |
+| `make gds-port views-port` | clock tree, diodes beside the partition's inputs and the SRAMs' inputs and loads, global and detailed routing, two rounds of repair on extracted parasitics, each with its new route (`eco-1-port`, `eco-port`; the second also reads `constraints/rtr_port_eco.sdc`), drivers one size up where a pin comes within 10% of its slew or capacitance limit and a diode beside each gate whose net still fails (`antenna`), finishing, GDS and hand-off views of `rtr_port` |
 | `make place-top` | synthesis, floorplan, grid and placement of `rtr_top` on the partition's abstract |
 | `make gds-top views-top` | the top's clock tree, routing, repair after routing, finishing, GDS with the partitions merged, and its hand-off views |
 | `make views` | both levels' hand-off views, checked, in `build/views` |
@@ -301,6 +332,8 @@ inputs changes. `build/` holds every output and is never committed.
 | `make check-grid` | every supply net in one piece from its taps to every cell, SRAM and partition |
 | `make scan-sim reset-sim mbist-sim` | scan shift, four-state reset and memory BIST simulations of the final netlists |
 | `make flat-timing clock-tree clock-slew` | both levels together in OpenSTA, every mode and corner |
+| `make antenna-gds` | the kit's antenna deck, made stricter at run time, on both levels' final GDS with the SRAMs' and partitions' metal and gates; fails on a metal ratio over 1.1 times the limit or any other item (about 11 minutes for the partition on 4 threads) |
+| `make antenna-gds-case` | the same check on two small layouts of its own, failing on the one and passing on the other |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, and every check above, the views and the power virus's report; about seven hours from an empty build on 8 threads by the stage times of release 1.7 (the partition's two eco rounds take 215 minutes), and more on main, whose top takes three eco rounds where release 1.7 took one |
 | `make check` | holds the placed partition to the floorplan and scan targets, and the top's channels to 30 um |
 | `make pictures` | PNG pictures of both placed levels |
@@ -310,7 +343,8 @@ inputs changes. `build/` holds every output and is never committed.
 The test command is `make ci` (run by `.ci/run`). It runs `signoff lock`, the
 reference model's tests (pytest), `signoff run --only
 lock,design,bench,coverage,mutants` on the top, the partition's flow through
-placement with its checks, `signoff run --early` on both levels, and closes
+placement with its checks, `signoff run --early` on both levels, `make
+antenna-gds-case`, and closes
 with a line of passed and failed steps.
 
 ## Tools
