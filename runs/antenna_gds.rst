@@ -73,6 +73,12 @@ Release 1.7's partition gave +0.058 ns and +0.094 ns. The stages took 82
 minutes for the detailed route and 82 and 115 minutes for the two eco
 rounds.
 
+.. image:: rtr_port_route_sram_diodes.png
+
+The partition of this build, drawn from its final DEF by
+``scripts/layout_png.py`` (the two SRAM stacks at the ends, the corridor
+in the middle).
+
 The stricter deck on this partition's ``final.gds`` (4 threads, 670 s)::
 
    stands: gate at (524.420, 50.210) in rtr_port: over from Metal3 (200.1 against 200), worst 200.1 on Metal3
