@@ -68,7 +68,12 @@ as before 405cc64, which only corrects a figure of its summary line)::
 
 The 18 pins of the last line are fanout misses (antenna diodes among the
 loads, which the sign-off counts as capacitance only); that line counted
-the fanout section too, and 405cc64 counts slew and capacitance alone.
+the fanout section too, and 405cc64 counts slew and capacitance alone; the
+finish stage run again with it on the same database printed::
+
+   final: WNS 0.148 ns, TNS 0.00 ns, hold WNS 0.081 ns at fast, 0.252 ns at slow, insertion 2.647 ns, skew 0.559 ns (extracted), 0 antenna nets, 0 slew or capacitance pins over their limits
+
+The sign-off run below read the GDS streamed before that finish stage.
 Release 1.7's partition gave +0.058 ns and +0.094 ns. The stages took 82
 minutes for the detailed route and 82 and 115 minutes for the two eco
 rounds.
