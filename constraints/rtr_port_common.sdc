@@ -10,6 +10,12 @@ set_timing_derate -late -net_delay 1.05
 # boundary drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+
+# The outputs into the top's logic drive its wires to the allocator, the crossbar and the registers:
+# 0.09 to 0.35 pF a net in the top's global route, over a neighbouring partition for the outer two.
+# The flow gives their port buffers the strongest size (flow/place.tcl).
+set top_outputs [get_ports {sw_req_* sw_flits* sw_rd_* sw_cred_* sw_retry_free* sw_table_free* st_* ev_* bist_done bist_fail bist_busy}]
+set_load 0.30 $top_outputs
 set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl

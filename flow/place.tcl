@@ -55,6 +55,24 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 if {$level eq "rtr_port"} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+  # The outputs into the top's logic (the constraints' top_outputs) drive 0.1 to 0.35 pF of the top's
+  # wire each. A buf_2 there took up to 0.6 ns more than at the constraints' old 10 fF, and the repairs
+  # leave a port buffer's size alone while the port meets its budget, so these take the strongest size.
+  if {![info exists ::top_outputs]} {
+    utl::error FLW 112 "the constraints define no top_outputs"
+  }
+  set strong 0
+  foreach port [get_ports $::top_outputs] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] getName] ne "sg13g2_buf_2"} {
+      utl::error FLW 113 "[get_full_name $port] has no port buffer of its own"
+    }
+    replace_cell [[[lindex $drivers 0] getInst] getName] sg13g2_buf_16
+    incr strong
+  }
+  puts "place: $strong port buffers of outputs into the top sized to sg13g2_buf_16"
 }
 
 # the top is placed once its chains are stitched (below)
