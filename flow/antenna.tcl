@@ -213,11 +213,12 @@ proc failing_pins {report} {
   return [lsort -unique $pins]
 }
 
-# free sites in the gate's row and the three rows either side, within 20 um, nearest the pin first;
-# cells, SRAMs, partitions and placement blockages count as taken
-proc diode_site {iterm width} {
+# free sites within reach_um of the pin across and, in the gate's row and the three rows either side or
+# within half that reach, nearest the pin first; cells, SRAMs, partitions and placement blockages count
+# as taken
+proc diode_site {iterm width reach_um} {
   set block [ord::get_db_block]
-  set reach [expr {20 * [$block getDefUnits]}]
+  set reach [expr {$reach_um * [$block getDefUnits]}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set taken {}
   foreach inst [$block getInsts] {
@@ -236,7 +237,7 @@ proc diode_site {iterm width} {
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
-    if {abs($row_y - $pin_y) > 3.5 * [$row_box dy]} {
+    if {abs($row_y - $pin_y) > max(3.5 * [$row_box dy], $reach / 2)} {
       continue
     }
     set spans {}
@@ -297,9 +298,17 @@ if {$antennas > 0} {
       if {$iterm eq "NULL"} {
         utl::error FLW 99 "the antenna report names $pin_name, which is not in the database"
       }
-      set site [diode_site $iterm [$master getWidth]]
+      # In the allocator's block a gate can have no free site within 20 um, and its net then stayed
+      # over the ratio through every round, so the search widens to 40 and 80 um.
+      set site {}
+      foreach reach_um {20 40 80} {
+        set site [diode_site $iterm [$master getWidth] $reach_um]
+        if {$site ne {}} {
+          break
+        }
+      }
       if {$site eq {}} {
-        utl::warn FLW 100 "no free sites within 20 um of $pin_name for a diode"
+        utl::warn FLW 100 "no free sites within 80 um of $pin_name for a diode"
         continue
       }
       lassign $site distance x y orient
