@@ -12,7 +12,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # The outputs into the top's logic drive its wires to the allocator, the crossbar and the registers:
-# 0.09 to 0.35 pF a net in the top's global route, over a neighbouring partition for the outer two.
+# up to 0.37 pF a net in the top's global route, 0.20 pF on average for the outer two partitions,
+# whose wires cross their neighbour.
 # The flow gives their port buffers the strongest size (flow/place.tcl).
 set top_outputs [get_ports {sw_req_* sw_flits* sw_rd_* sw_cred_* sw_retry_free* sw_table_free* st_* ev_* bist_done bist_fail bist_busy}]
 set_load 0.30 $top_outputs

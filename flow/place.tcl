@@ -56,9 +56,9 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 if {$level eq "rtr_port"} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
-  # The outputs into the top's logic (the constraints' top_outputs) drive 0.1 to 0.35 pF of the top's
-  # wire each. A buf_2 there took up to 0.6 ns more than at the constraints' old 10 fF, and the repairs
-  # leave a port buffer's size alone while the port meets its budget, so these take the strongest size.
+  # The outputs into the top's logic (the constraints' top_outputs) drive up to 0.37 pF of the top's
+  # wire each, where a buf_2 takes over 1 ns more than at no load; the repairs leave a port buffer's
+  # size alone while the port meets its budget, so these take the strongest size.
   if {![info exists ::top_outputs]} {
     utl::error FLW 112 "the constraints define no top_outputs"
   }
