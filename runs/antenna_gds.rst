@@ -110,18 +110,16 @@ DRT-1010 (34 wires of the routed database that the router could not read
 back, such as a non-orthogonal Metal2 wire on ``net8245``), as the eco
 rounds' note in ``flow/eco.tcl`` records for that database. The stage now
 destroys every wire before that route and routes along the global route's
-guides, as the eco rounds do; that version has not yet run a round that
-resizes (the partition's stage had nothing to resize), so a round's route
-time and result are not measured.
+guides, as the eco rounds do. The partition's own stage had nothing to
+resize; the top's stage at ed6d497 resized one driver and its route ran
+with 0 violations (``layout_ed6d497.rst``).
 
 Not done
 --------
 
-- The top was not built with these changes in this run: its tree, routes
-  and repair rounds take about three hours on the partition's views, and
-  the antenna stage's slew and capacitance repair has not run on a top.
-  Whether the top's electrical check now passes, and what the stricter
-  deck reads in the top's GDS, is open.
+- The top was not built in this run. It was built with these changes at
+  ed6d497 (``layout_ed6d497.rst``): its electrical check passes there, and
+  the stricter deck's reading of its GDS is recorded there.
 - A buffer after a driver with no stronger size was tried in the trial
   above and stopped the stage on the placement check (DPL-0033, four cells
   off the site grid); it was taken out, so such a driver stays over its

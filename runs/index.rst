@@ -729,3 +729,21 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 0
      - 0
      - 
+   * - ``make signoff`` at ed6d497, the partition of the row above, the top from its clock tree, 8 threads (``layout_ed6d497.rst``)
+     - ed6d497
+     - both levels to GDS; partition SIGNOFF PASS; top not signed off (setup at 1 endpoint, 1 antenna net)
+     - top: clock tree -0.059, global route -0.642, eco extracted -0.432, -0.107, -0.205, final -0.018; sign-off -0.018
+     - -0.02 (top, final)
+     - +0.062 (top, final)
+     - 0 (both)
+     - 0
+     - 
+   * - the partition with the top's load on its outputs into the top and sg13g2_buf_16 port buffers, from synthesis, 6 threads (``layout_ed6d497.rst``)
+     - 8910ca3 (partition)
+     - partition detailed route; the top placed on its placed abstract
+     - partition placed -0.233, clock tree -0.098, global route -0.146; top placed +0.285
+     - -0.36 (partition, global route)
+     - +0.083 (partition, global route)
+     - 0
+     - 0
+     - 

@@ -11,51 +11,44 @@ specification is in [doc/specification.rst](doc/specification.rst), ports and
 registers in [doc/interface.rst](doc/interface.rst), and the design review table
 in [doc/design_review.rst](doc/design_review.rst).
 
-![rtr_top after routing](runs/rtr_top_route.png)
+![rtr_top after routing](runs/rtr_top_route_ed6d497.png)
 
-The top of release 1.7 (`make signoff` at b401c45), drawn from its final
-DEF with the partitions as their abstracts: the band across the middle, the
+The top at ed6d497 (`make signoff` at ed6d497), drawn from its final DEF
+with the partitions as their abstracts: the band across the middle, the
 supply straps over the four partitions, and the two strap pairs over the
 corridors' column at the middle of the die.
 
-## Main: antennas in the GDS and capacitance after the last route
+## Main at ed6d497: a layout of both levels, the top not signed off
 
-`make signoff` at 8acbe8b failed on two items that the pending list does not
-cover: the top's electrical check at the slow corner (`_37036_/Y`, 304.4 fF
-against 300 fF, in each mode), and a partition net into an SRAM over the
-antenna rule in the GDS (`u_retry_hi.u_macro/B_BIST_ADDR[5]`, 234 on Metal3
-against 200), which the kit's antenna deck shows only when made stricter.
-Main now puts a diode beside each SRAM input that logic drives and beside
-each gate that an SRAM output drives (055cd13); its antenna stage sizes up
-the driver of each pin within 10% of its slew or capacitance limit on the
-last route's extraction (2d95cdb, d71a5cd); and `make antenna-gds` runs the
-stricter deck on both levels' GDS, as a check of `make signoff`, with its
-own two-layout case in CI ([runs/antenna_gds.rst](runs/antenna_gds.rst)).
+`make signoff` at ed6d497 (8 threads, the partition built from synthesis
+with the same flow files; [runs/layout_ed6d497.rst](runs/layout_ed6d497.rst))
+gave:
 
-**The partition, built again from synthesis with these changes (flow files
-of d71a5cd, 8 threads), routed to a final WNS of +0.148 ns and hold
-+0.081 ns (flow), and the stricter deck reads 0 failing gates in its GDS
-(two at 200.1 on Metal3, within 220); its sign-off reads SIGNOFF PASS (29 checks, setup +0.164 ns, hold +0.073 ns). The top has not
-been built with these changes: whether its electrical check now passes,
-and what the stricter deck reads in its GDS, is open.** The figures of
-release 1.7 below stay those of b401c45.
+- **Partition: SIGNOFF PASS** (29 checks; setup +0.164 ns, hold
+  +0.073 ns, port skew 0.279 ns).
+- **Top: not signed off.** Setup misses by **0.018 ns** at one endpoint
+  of 8,184 (`u_port2/sw_req_len[10]` to `u_alloc.claim_granted_q[2]`) in
+  `func` and `mbist` at the slow corner (release 1.7: 0.754 ns at 233
+  endpoints). One net breaks the antenna rule: `stage_data[209]`, ratio
+  269.51 on Metal4 at `place18204/A` against 200; the antenna stage found
+  no free site within 20 um of that pin for a diode. The electrical check,
+  which failed at 8acbe8b on `_37036_/Y`, passes: the antenna stage sized
+  that `sg13g2_inv_1` up and routed every wire again. Port skew passes;
+  its two pending rows are removed.
 
-## Main after release 1.7: no finished layout of both levels
+Two changes since ed6d497 are in no layout yet:
 
-**No layout of both levels has been finished from main since release 1.7.** The last finished
-layout is release 1.7 (`make signoff` at b401c45), which the top does not
-sign off (below); the last layout that met timing is release 1.6 (5119906).
-None of the commits below stands in a finished layout, and the pending
-rows of release 1.7 stay. A build of main from an empty folder (`make views-port` at
-01ac500, whose partition inputs b2f253c keeps, then `make signoff` at
-b2f253c, on 8 threads) was not finished: its partition read SIGNOFF PASS (29 checks, setup +0.084 ns,
-hold +0.086 ns, as in release 1.7), and its top placed at +0.330 ns and
-reached detailed routing (0 violations) with WNS -0.006 ns after its tree
-and -0.757 ns after global routing with overflow 0; it was stopped in the
-top's first repair round after routing, so the top's sign-off,
-`make flat-timing` and the checks on the final databases did not run.
+- The partition's outputs into the top's logic carry the top's load
+  (0.30 pF) in its constraints, and their port buffers are `sg13g2_buf_16`
+  (8910ca3, 31642c4). Every repair round of the top at ed6d497 started at
+  those outputs, which drove up to 0.37 pF through an `sg13g2_buf_2`
+  (`u_port0/sw_req_len[8]`: 0.373 pF, 1.187 ns slew, 4.177 ns after the
+  clock pin against about 3.0 ns at no load). A partition built with it
+  was in its repair after routing when these notes were written.
+- The antenna stage looks for a diode's site up to 80 um from a failing
+  gate where 20 um holds none (0958b5d).
 
-What main holds that release 1.7 does not:
+What the layout at ed6d497 holds that release 1.7 does not:
 
 - The allocator: a local port's hold set in the decision that granted a
   link head on that output is judged again (c7a5875), and a reservation
@@ -78,17 +71,16 @@ What main holds that release 1.7 does not:
   congestion in its incremental routes (b2f253c); the repair after routing
   takes three rounds, each after the first on a new global route
   (218d36c).
+- Antennas and drive after the last route: a diode in the nearest row
+  under each SRAM input that logic drives and beside each gate that an
+  SRAM output drives (055cd13); an antenna stage that sizes up the driver
+  of each pin within 10% of its slew or capacitance limit on the last
+  route's extraction and routes every wire again (2d95cdb, d71a5cd,
+  8626bcd); and `make antenna-gds`, the kit's antenna deck made stricter,
+  on both levels' GDS ([runs/antenna_gds.rst](runs/antenna_gds.rst)).
 
-What these give so far, from builds that are not a layout
-([runs/rtr_top_allocator_loop.rst](runs/rtr_top_allocator_loop.rst)):
-the top at main places at +0.330 ns (release 1.7: -0.251 ns). On views
-of the partition's detailed route taken before its repair, in place of
-its final views, main's top reached WNS -0.129 ns after its tree and
--0.630 ns after global routing with overflow 0 (release 1.7's last build:
--0.346 and -1.199 ns), and after three repair rounds a final extracted
-WNS of -0.066 ns (TNS -0.08 ns) with hold +0.058 ns: an estimate, which
-does not meet setup and is no sign-off. Closing the top's setup at
-135 MHz therefore stays open.
+The builds that led here are in
+[runs/rtr_top_allocator_loop.rst](runs/rtr_top_allocator_loop.rst).
 
 ## Release 1.7
 
@@ -252,38 +244,20 @@ rows in the side margins.
 
 Open:
 
-- The top's electrical check at 8acbe8b: `_37036_/Y` at 304.4 fF against
-  300 fF at the slow corner in each mode. Main's antenna stage now sizes
-  up drivers within 10% of a slew or capacitance limit on the last route's
-  extraction; it has run on the partition (0 pins to repair) but not on a
-  top, so the item is open until a top is built and signed off. A driver
-  whose cell has no stronger size (such as `sg13g2_o21ai_1`) is left over
-  its limit with a warning (FLW-0111).
-- The stricter antenna deck has read the partition's GDS of main (0
-  failing) but no top GDS built with main's diodes.
-- The top's setup misses by 0.754 ns at the slow corner in `func` and
-  `mbist` (233 endpoints, all in the allocator's one-cycle decision, from
-  the partitions' switch requests and from the allocator's own registers
-  such as `single_q` and `seen_q`), and flat timing misses by the same.
-  The round-robin and reservation repairs lengthened that decision: the
-  top placed at -0.251 ns against about +0.3 ns in releases 1.0 to 1.6.
-  The top's repair after routing keeps one round (-0.833 to -0.754 ns),
-  because each later round stopped on the routes that the first round's
-  eco route leaves (RSZ-0074 with ODB-0372 or ODB-0373, and GRT-0116).
-  Pending rows `rtr_top:slack:setup/func/slow_1p08V_125C`, its `mbist`
-  twin and `flat_timing`. Main's flow and RTL (see Main after release 1.7)
-  place the top at +0.330 ns and run three rounds, each after the first on
-  a new global route; no layout of main has been signed off, so the rows
-  stay.
-- The top's port skew is 0.522 ns against 0.5 ns: the configuration
-  register `timeout[11]` is reached at 3.146 ns against the port
-  registers' mean of 3.668 ns (release 1.6: 0.356 ns). Pending rows
-  `rtr_top:clocks:port_skew/func/slow_1p08V_125C/clk` and its `mbist`
-  twin. Main's tree puts a clock buffer ahead of each port register that
-  would arrive more than 0.1 ns before the port registers' mean; on a tree
-  of main's top built on the partition's routed views before its repair,
-  `timeout[11]` came 0.133 ns before the mean without its buffer and
-  0.030 ns with it. Not yet checked by the sign-off on a layout.
+- The top's setup misses by 0.018 ns at the slow corner in `func` and
+  `mbist` in the layout of ed6d497, at one endpoint
+  (`u_port2/sw_req_len[10]` to `u_alloc.claim_granted_q[2]`); release 1.7
+  missed by 0.754 ns. Pending rows `rtr_top:slack:setup/func/slow_1p08V_125C`,
+  its `mbist` twin and `flat_timing`. The paths start at the partitions'
+  switch requests, whose port buffers were sized for 10 fF; 8910ca3 sizes
+  them for the top's load, in no layout yet.
+- The top's antenna check fails in the layout of ed6d497 on one net
+  (`stage_data[209]`, 269.51 on Metal4 against 200), for which the antenna
+  stage found no diode site within 20 um; 0958b5d widens the search, in no
+  layout yet. Pending row `rtr_top:antenna:nets`.
+- The stricter antenna deck (`make antenna-gds`) has read the partition's
+  GDS of main (0 failing); its reading of the top's GDS of ed6d497 is in
+  [runs/layout_ed6d497.rst](runs/layout_ed6d497.rst).
 - The partition's last repair round times the link inputs at 3.4 ns, but
   its sign-off and views keep the plan's 3.1 ns, so only flat timing
   checks the link inputs against their real arrival through the top
