@@ -731,7 +731,7 @@ tree; hold is at the fast corner. The placement limit is -0.371 ns (5% of
      - 
    * - ``make signoff`` at ed6d497, the partition of the row above, the top from its clock tree, 8 threads (``layout_ed6d497.rst``)
      - ed6d497
-     - both levels to GDS; partition SIGNOFF PASS; top not signed off (setup at 1 endpoint, 1 antenna net)
+     - both levels to GDS; partition SIGNOFF PASS; top not signed off (setup at 1 endpoint, 1 antenna net); stricter deck: top 14 failing gate regions, partition 0
      - top: clock tree -0.059, global route -0.642, eco extracted -0.432, -0.107, -0.205, final -0.018; sign-off -0.018
      - -0.02 (top, final)
      - +0.062 (top, final)

@@ -143,6 +143,43 @@ with it.
 Checks after the sign-off
 -------------------------
 
-``make antenna-gds`` (the stricter deck on both levels' GDS) and
-``make flat-timing`` had not finished on this layout when this record was
-written; their results are not known.
+The stricter antenna deck was run on both levels' GDS of this layout by
+``make antenna-gds ANTENNA_GDS=build/antenna_gds_early ANTENNA_THREADS=3``
+while the top's sign-off ran (partition 750 s, top 2,007 s)::
+
+   antenna-gds: rtr_port.lyrdb: 2 gates over a ratio rule, 2 within 1.10 times a metal limit, 0 failing (0 items of other rules)
+   antenna-gds: rtr_top.lyrdb: 16 gates over a ratio rule, 2 within 1.10 times a metal limit, 14 failing (0 items of other rules)
+
+.. list-table:: Failing gates in the top's GDS (each listed at its two gate regions)
+   :header-rows: 1
+
+   * - place (um)
+     - where
+     - worst ratio
+   * - (2057.005, 2091.140 and 2093.105)
+     - inside ``u_port0``, 5 to 7 um above its lower edge
+     - 538.9 on Metal4
+   * - (2057.005, 1580.840 and 1582.805)
+     - inside ``u_port1``, 5 to 7 um above its lower edge
+     - 538.9 on Metal4
+   * - (1771.405, 1558.320 and 1559.980), (1780.065, 1550.760 and
+       1552.420), (1779.115, 1554.740 and 1556.400)
+     - the top's band, below ``u_port1``
+     - 457.5, 443.7 and 438.1 on Metal4
+   * - (1917.725, 1543.275 and 1545.000)
+     - the top's band, below ``u_port1``
+     - 352.7 on Metal2
+   * - (1883.950, 1066.970 and 1068.595)
+     - the top's band, at ``place18204/A`` (``stage_data[209]``, the net
+       that the sign-off's antenna check also fails)
+     - 270.2 on Metal4
+
+The partition's GDS reads as in ``antenna_gds.rst`` (two gates at 200.1
+on Metal3, within 220). Two of the top's failing gates lie inside
+partitions, on nets that the top's wires join at the partitions' pins;
+which nets the others are on was not traced in this session. None of the
+seven is mended.
+
+When this record was written the top's sign-off had passed every check
+listed above and was still running ``drc`` and ``mutants``, and
+``make flat-timing``, which ``make signoff`` runs after it, had not run.

@@ -35,6 +35,12 @@ gave:
   which failed at 8acbe8b on `_37036_/Y`, passes: the antenna stage sized
   that `sg13g2_inv_1` up and routed every wire again. Port skew passes;
   its two pending rows are removed.
+- **The stricter antenna deck (`make antenna-gds`) fails the top's GDS:**
+  7 gates (14 gate regions) over the rule, up to 538.9 on Metal4 against
+  200, two of them inside `u_port0` and `u_port1` at their lower edge and
+  five in the top's band; the partition's GDS reads 0 failing. Not mended.
+- The top's sign-off checks `drc` and `mutants`, and `make flat-timing`,
+  had not finished on this layout when these notes were written.
 
 Two changes since ed6d497 are in no layout yet:
 
@@ -255,9 +261,11 @@ Open:
   (`stage_data[209]`, 269.51 on Metal4 against 200), for which the antenna
   stage found no diode site within 20 um; 0958b5d widens the search, in no
   layout yet. Pending row `rtr_top:antenna:nets`.
-- The stricter antenna deck (`make antenna-gds`) has read the partition's
-  GDS of main (0 failing); its reading of the top's GDS of ed6d497 is in
-  [runs/layout_ed6d497.rst](runs/layout_ed6d497.rst).
+- The stricter antenna deck fails the top's GDS of ed6d497 on 7 gates
+  (up to 538.9 on Metal4 against 200; two inside partitions at their
+  pins, five in the band); the partition's GDS reads 0 failing. Pending
+  row `antenna_gds`
+  ([runs/layout_ed6d497.rst](runs/layout_ed6d497.rst)).
 - The partition's last repair round times the link inputs at 3.4 ns, but
   its sign-off and views keep the plan's 3.1 ns, so only flat timing
   checks the link inputs against their real arrival through the top
