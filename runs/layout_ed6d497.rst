@@ -180,6 +180,16 @@ partitions, on nets that the top's wires join at the partitions' pins;
 which nets the others are on was not traced in this session. None of the
 seven is mended.
 
-When this record was written the top's sign-off had passed every check
-listed above and was still running ``drc`` and ``mutants``, and
-``make flat-timing``, which ``make signoff`` runs after it, had not run.
+The top's sign-off then ended::
+
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF FAIL rtr_top (not signed off): 27 passed; failed: antenna, clocks; open: slack; not applicable: frozen, rebuilt, faults, record
+
+``clocks`` failed only on the two pending rows of port skew, under which
+nothing fails (port skew 0.266 ns); they are removed. Its figures: setup
+-0.018 ns, hold +0.062 ns, clock slew 90 ps, 410.20 mW, drop 9.63 mV,
+0 DRC, mutants 26 of 30 (17 of 20 in control logic), coverage 98.56% of
+lines and 96.97% of branches, 0.9997 flit a cycle a port and 9 cycles of
+transit, as in release 1.7. ``make flat-timing``, which ``make signoff``
+runs after the top's sign-off, had not ended when this record was written.

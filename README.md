@@ -33,14 +33,16 @@ gave:
   269.51 on Metal4 at `place18204/A` against 200; the antenna stage found
   no free site within 20 um of that pin for a diode. The electrical check,
   which failed at 8acbe8b on `_37036_/Y`, passes: the antenna stage sized
-  that `sg13g2_inv_1` up and routed every wire again. Port skew passes;
-  its two pending rows are removed.
+  that `sg13g2_inv_1` up and routed every wire again. Port skew passes
+  (0.266 ns); its two pending rows are removed.
 - **The stricter antenna deck (`make antenna-gds`) fails the top's GDS:**
   7 gates (14 gate regions) over the rule, up to 538.9 on Metal4 against
   200, two of them inside `u_port0` and `u_port1` at their lower edge and
   five in the top's band; the partition's GDS reads 0 failing. Not mended.
-- The top's sign-off checks `drc` and `mutants`, and `make flat-timing`,
-  had not finished on this layout when these notes were written.
+- Every other check of the top's sign-off passes (27 in all, drc and
+  mutants among them): hold +0.062 ns, port skew 0.266 ns, 410.20 mW,
+  drop 9.63 mV, 0.9997 flit a cycle a port. `make flat-timing` had not
+  ended on this layout when these notes were written.
 
 Two changes since ed6d497 are in no layout yet:
 
